@@ -1,0 +1,332 @@
+Linosa-RMP specification
+========================
+
+Linosa-RMP predicts, for each read that reaches a home agent, whether any cache slice holds the line. A request
+looks up its 4 KB region in one of four bank partitions and reads the region's 64-bit line bitmap. A clear bit
+predicts that no cache holds the line, and the block then issues an early DRAM read toward the memory controller
+while the snoop is still in flight. The snoop outcome later cancels that read or merges it into the demand read. Fill
+and eviction notices from the cache slices set and clear bitmap bits.
+
+The port-level behaviour is defined in the interface document (doc/interface.rst). This document describes the
+implementation: hierarchy, pipeline, memories, clocking, test modes and floorplan.
+
+Hierarchy
+---------
+
+The design has two levels. ``rmp_bank`` is hardened once and placed four times. ``linosa_rmp`` is the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - function
+   * - ``linosa_rmp``
+     - top
+     - ports, instances, reset and test-mode gating
+   * - ``rmp_pkg``
+     - both
+     - widths, opcodes, encodings
+   * - ``rmp_ingress``
+     - top
+     - two-entry skid buffer on ``req``, ``ntc`` and ``snp``
+   * - ``rmp_egress``
+     - top
+     - output register with pre-staged items on ``rsp``, ``erd`` and ``erc``
+   * - ``rmp_router``
+     - top
+     - bank decode, configuration decode, response-slot reservation, bank withholding
+   * - ``rmp_config``
+     - top
+     - configuration registers
+   * - ``rmp_rsp_queue``
+     - top
+     - in-order response queue with slots reserved at admission
+   * - ``rmp_tracker``
+     - top
+     - cancel-or-merge tracker, early-read issue and cancel queue
+   * - ``rmp_backlog``
+     - top
+     - 128-entry notice FIFO and per-bank credits
+   * - ``rmp_tap``
+     - top
+     - IEEE 1149.1 TAP and its data registers
+   * - ``rmp_mbist``
+     - top
+     - MBIST controller
+   * - ``rmp_reset_sync``, ``rmp_sync``
+     - both
+     - reset synchronizer and two-flop synchronizer wrappers
+   * - ``rmp_clock_gate``
+     - both
+     - wrapper around ``ICGx1_ASAP7_75t_L``
+   * - ``rmp_collar_sp``, ``rmp_collar_tp``
+     - both
+     - MBIST collars for single-port and two-port macros
+   * - ``rmp_sram_tag``, ``rmp_sram_bitmap``
+     - bank
+     - wrappers of ``fakeram_256x128`` and ``fakeram_256x64`` with their collars
+   * - ``rmp_regfile_payload``, ``rmp_regfile_backlog``
+     - top
+     - wrappers of ``fakeregfile_64x64`` and ``fakeregfile_128x64`` with their collars
+   * - ``rmp_bank``
+     - bank
+     - partition top: boundary registers and instances
+   * - ``rmp_bank_lookup``
+     - bank
+     - lookup pipeline B0 and B1
+   * - ``rmp_bank_pub``
+     - bank
+     - 16-entry pending-update buffer
+   * - ``rmp_bank_engine``
+     - bank
+     - update engine, tag sweep and SRAM port arbitration
+
+Parameters and encodings
+------------------------
+
+``TRACKER_DEPTH`` is a parameter of ``linosa_rmp`` (32, allowed 24 to 48). ``rmp_bank`` has no parameter that is
+overridden. Widths: line 46 bits, tag 30, set 8, line index 6, ``txn_id`` 16, tracker entry 6.
+
+A tag SRAM word holds four ways of 32 bits, way *w* in bits [32w + 31 : 32w]: bit 31 valid, bit 30
+not-recently-filled, bits [29:0] tag. Bitmap SRAM *w* holds way *w* of every set, bit *i* for line index *i*.
+
+Request pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - top
+     - bank
+   * - 0
+     - request transfers into the ingress register
+     -
+   * - 1
+     - router: decode, response-slot reservation, configuration write; drives the bank's lookup inputs
+     - lookup input register captures at the end of the cycle
+   * - 2
+     - tracker compares line and ``txn_id`` against live entries and older requests
+     - B0: SRAMs capture the set; pending-update buffer compare
+   * - 3
+     - compare results combined
+     - B1: tag compare, bit select, forwarding; result register at the end of the cycle
+   * - 4
+     - tracker allocates; response written; configuration read
+     -
+   * - 5
+     - early-read and response output registers load
+     -
+   * - 6
+     - ``erd_valid`` and ``rsp_valid`` high
+     -
+
+The response queue slot is reserved in cycle 1, so the pipeline never stalls after the router. A configuration write
+takes effect at the end of cycle 1, and each lookup carries ``erd_enable`` and ``erd_class`` from cycle 1 to the
+tracker, so a write is ordered with lookups both ways. A configuration read returns its data from cycle 4, after every
+older request has allocated.
+
+Bank partition
+--------------
+
+Ports
+~~~~~
+
+Every functional input and output is registered inside the partition at its boundary. ``clk`` and the scan pins are
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - functional reset from the top, active low, synchronous; includes the MBIST hold
+   * - ``bist_rst_n``
+     - in
+     - 1
+     - reset of the collars, active low, synchronous; from ``rst_n`` of the top alone
+   * - ``lkp_valid``, ``lkp_tag``, ``lkp_set``, ``lkp_index``
+     - in
+     - 1, 30, 8, 6
+     - lookup, captured at the end of cycle 1
+   * - ``lkp_result_valid``, ``lkp_hit``, ``lkp_cached``
+     - out
+     - 1
+     - lookup result, from a register, valid in cycle 4 for a lookup driven in cycle 1
+   * - ``ntc_valid``, ``ntc_fill``, ``ntc_tag``, ``ntc_set``, ``ntc_index``
+     - in
+     - 1, 1, 30, 8, 6
+     - notice; ``ntc_fill`` is 1 for a fill and 0 for an eviction
+   * - ``ntc_credit``
+     - out
+     - 2
+     - notice credits returned in this cycle, 0 to 3
+   * - ``init_done``
+     - out
+     - 1
+     - the tag sweep after ``rst_n`` has ended
+   * - ``bist_active``, ``bist_read``, ``bist_write``, ``bist_addr``, ``bist_background``, ``bist_invert``,
+       ``bist_checkerboard``, ``bist_clear``
+     - in
+     - 1, 1, 1, 8, 3, 1, 1, 1
+     - MBIST command, see `MBIST`_
+   * - ``bist_fail``
+     - out
+     - 5
+     - sticky fail bits: [0] tag SRAM, [1] to [4] bitmap SRAMs 0 to 3
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan; chains are stitched after placement, so the RTL ties ``scan_out`` low
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+In B0 the set index goes from the input register through the port mux and the collar mux to all five SRAMs. In the
+same cycle the lookup's set and tag are compared with the 16 buffer entries, each entry's mask and value bits are
+selected by the line index, and per-entry hit and value bits are registered.
+
+In B1 the read data is compared with the tag in four ways, and each way's bitmap bit is selected by the line index in
+parallel. The registered buffer result is then corrected for the notice that entered or merged at the B0/B1 edge and
+for the notice entering in B1, newest first. The newest match overrides the SRAM bit. The result register at the end
+of B1 drives the partition outputs.
+
+Pending-update buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 entries holds ``{set, tag, mask[63:0], value[63:0], state}``, with state free, waiting or active. A
+notice merges into the waiting entry of its region, or otherwise takes a free entry as a new waiting entry. A region
+has at most one waiting entry and one active entry, and the waiting one is always the newer, so forwarding picks a
+waiting hit over an active hit and needs no age order.
+
+Credits return through ``ntc_credit``: one at once for a merge, and one when an entry retires. A merge and up to two
+retirements can fall in one cycle, so the count is two bits wide. At the top the bank's credits, the notices in
+transit, the occupied entries and the credits in transit always add up to 16.
+
+Update engine
+~~~~~~~~~~~~~
+
+The engine takes the oldest waiting entry whose set differs from the set of any active entry, marks it active and
+reads the five SRAMs in a free port cycle (R). In the next cycle (C) it compares the tags and computes the new tag word
+and bitmap: on a hit the hit way's bitmap becomes ``(old & ~mask) | (value & mask)``; on a miss with at least one fill
+it replaces the victim way with ``value & mask``; on a miss with evictions alone nothing is written. The write (W)
+happens in a later free port cycle. The entry retires at the end of W, or at the end of C when nothing is written.
+
+A second entry can be read while the first is in C, so two updates, to different sets, can be in flight. Lookups
+always win the port. The engine is idle while the bank is in reset or the sweep is running.
+
+An entry retires at the end of its write cycle. No lookup can be in B0 in that cycle, so a lookup that read the old
+data is in B1 at most, and it still sees the entry through its registered buffer result.
+
+Tag sweep
+~~~~~~~~~
+
+After the bank's ``rst_n`` is released, the engine writes 0 to tag words 0 to 255, one per cycle, and then raises
+``init_done``. Bitmap words are never read for an invalid way, so they are not cleared.
+
+Top
+---
+
+Router and credits
+~~~~~~~~~~~~~~~~~~
+
+The router admits the request at the head of the ingress buffer when a response slot is free (for ``LOOKUP`` and
+``CFG_READ``) and its bank is not withheld. A bank is withheld in every second cycle while the backlog head waits for
+that bank's credit, so the update engine gets free port cycles.
+
+Tracker
+~~~~~~~
+
+Each entry keeps its state, line and ``txn_id`` in flops, and the early-read payload ``{class, txn_id, line}`` in one
+word of the payload SRAM, written at allocation. The entry index is the SRAM address.
+
+An allocation goes straight to the erd egress staging register when no older read is queued and the staging register
+is free, and the read is then presented. Otherwise the read is queued, and the issue FIFO keeps queued entries in
+allocation order. The oldest queued entry is read from the payload SRAM when the staging register will be free, and
+its state becomes presented in the cycle of that read. A FIFO slot whose entry has meanwhile been dropped is skipped.
+
+Outcomes are applied in the cycle after they leave the ingress register. A cancel queue holds the indices of entries
+whose cancel is due, and ``erc_data`` is read from the entry's ``txn_id`` flops. The handshake of each egress channel
+is registered before the tracker uses it.
+
+Busy compare
+~~~~~~~~~~~~
+
+In cycle 2 the request's line is compared with every live entry and with the two older requests in cycles 3 and 4,
+and its ``txn_id`` with every entry that has a cancel owed or queued and with the outcome in the snoop ingress
+register. In cycle 4 a match with an older request counts only if that request allocated.
+
+Notice backlog
+~~~~~~~~~~~~~~
+
+The backlog is a 128-entry FIFO in ``fakeregfile_128x64`` with a prefetched head register. Its head goes to the bank
+that it addresses when that bank has a credit, one notice per cycle, and ``ntc_ready`` falls when the FIFO is full.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns, 10 ns in scan shift
+     - everything except the TAP
+   * - ``tck``
+     - 20 ns, asynchronous to ``clk``
+     - TAP and its data registers
+
+``rst_n`` is synchronized by ``rmp_reset_sync``, two flops that clear asynchronously. Its output gates every ready
+and egress valid, so they fall at once. It is registered once more in each partition and in the top's functional
+logic and used as a synchronous reset. The functional reset of the ``clk`` domain also includes the MBIST hold. TAP
+flops reset asynchronously from ``trst_n`` and are not scanned.
+
+MBIST
+-----
+
+The controller runs March C- on eight data backgrounds and then the checkerboard, word-oriented, on every macro at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - operations
+   * - 1
+     - any order: write background
+   * - 2
+     - up: read background, write inverse
+   * - 3
+     - up: read inverse, write background
+   * - 4
+     - down: read background, write inverse
+   * - 5
+     - down: read inverse, write background
+   * - 6
+     - any order: read background
+   * - checkerboard
+     - up: write pattern; up: read pattern; up: write inverse; up: read inverse
+
+Bit *j* of the word for background *k* is 0 for *k* = 0 and bit *k* − 1 of *j* for *k* = 1 to 7. The checkerboard
+pattern's bit *j* at address *a* is ``j[0] ^ a[0]``. ``bist_invert`` inverts the word.
+
+The command ``{bist_active, bist_read, bist_write, bist_addr, bist_background, bist_invert, bist_checkerboard,
+bist_clear}`` leaves the controller from a register and reaches every collar through one more register, the bank's
+boundary register or a matching one at the top. A collar ignores commands whose address is beyond its macro's depth.
+It drives the macro while ``bist_active`` is high, keeps the expected word of a read for one cycle, compares the read
+data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears the fail bits at start.
+
+Each operation takes one cycle: 10 × 256 × 8 = 20,480 cycles for March C- and 4 × 256 = 1,024 for the checkerboard,
+then the pipeline drain and the 256-cycle tag sweep, about 21,800 cycles.
