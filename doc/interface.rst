@@ -209,14 +209,20 @@ as the clear bits of a newly entered region do, and a lookup after reset or afte
 early read. ``hit`` is 1 when the lookup found the region's tag in the table as read, without the notices still in
 flight.
 
-Notices to one bank take effect in the order in which they were accepted. A lookup never reflects a notice accepted
-in the same cycle or later. Once a lookup reflects a notice, every later lookup to that bank reflects it too. A
-notice accepted 300 or more cycles before a lookup, with ``ntc_ready`` high throughout that time, is always reflected.
-Between these bounds the order of a notice and a lookup to the same line is free.
+Notices to one line take effect in the order in which they were accepted. A notice that merges into a region's
+waiting update can take effect ahead of older notices to other regions of the same set, so the way that a new region
+replaces can differ from strict acceptance order. A lookup reads its bank in the cycle after
+it leaves the ingress buffer. It therefore never reflects a notice accepted after its response first shows on
+``rsp``, and it can reflect notices accepted after its own transfer while it waits in the ingress buffer for a
+response slot or for its bank. Once a lookup reflects a notice, every later lookup to that bank reflects it too. A
+notice accepted 1,000 or more cycles before a lookup, with ``ntc_ready`` high throughout that time, is always
+reflected, since a full backlog aimed at one bank drains in about 500 cycles. Between these bounds the order of a
+notice and a lookup to the same line is free.
 
 When a fill meets a region that is not in the table, the region replaces a way of its set: the first invalid way,
 otherwise the first way whose not-recently-filled bit is set, otherwise way 0. The new region's bitmap holds only the
-bits of the fills in that update. An eviction for a region that is not in the table is discarded. The not-recently-filled
+bits of the fills in that update. A fill followed by an eviction of the same line still enters the region, with that
+line's bit clear. An eviction for a region that is not in the table is discarded. The not-recently-filled
 bit of a way is cleared when a fill updates that way, and the bits of all other valid ways of the set are set when
 that would leave no bit set.
 
