@@ -250,14 +250,20 @@ Tracker
 Each entry keeps its state, line and ``txn_id`` in flops, and the early-read payload ``{class, txn_id, line}`` in one
 word of the payload SRAM, written at allocation. The entry index is the SRAM address.
 
-An allocation goes straight to the erd egress staging register when no older read is queued and the staging register
-is free, and the read is then presented. Otherwise the read is queued, and the issue FIFO keeps queued entries in
-allocation order. The oldest queued entry is read from the payload SRAM when the staging register will be free, and
-its state becomes presented in the cycle of that read. A FIFO slot whose entry has meanwhile been dropped is skipped.
+An allocation goes straight to the erd egress staging registers when no older read is queued, no payload read is in
+flight and a staging slot is free, and the read is then presented. Otherwise the read is queued. The issue queue
+keeps queued entries in allocation order and closes up on every pop and every drop, so a dropped read leaves no slot
+behind that a later allocation of the same entry could be mistaken for. The oldest queued entry is read from the
+payload SRAM when a staging slot is free, and its state becomes presented in the cycle of that read. If the word
+then finds both staging slots taken, it is read again once one frees.
 
-Outcomes are applied in the cycle after they leave the ingress register. A cancel queue holds the indices of entries
-whose cancel is due, and ``erc_data`` is read from the entry's ``txn_id`` flops. The handshake of each egress channel
-is registered before the tracker uses it.
+The protocol model found both rules. A queue that only skipped the slots of dropped reads let a reallocated entry
+issue ahead of older reads, and overflowed when ``erd`` stalled while reads were dropped and entries reallocated. A
+direct issue in the cycle after a payload read overtook the read in flight.
+
+Outcomes are registered and applied one cycle after they leave the ingress register. A cancel queue holds the
+indices of entries whose cancel is due, and ``erc_data`` is read from the entry's ``txn_id`` flops. The handshake of
+each egress channel is registered before the tracker uses it.
 
 Busy compare
 ~~~~~~~~~~~~

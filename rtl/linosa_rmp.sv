@@ -132,8 +132,9 @@ module linosa_rmp
     .rst_sync_n(rst_sync_n)
   );
 
-  // Readies and egress valids fall with rst_n itself, ahead of the registered functional reset.
-  assign port_enable = rst_sync_n & ~func_hold;
+  // Readies and egress valids fall with rst_n itself. The test hold reaches them through the register that resets
+  // the logic behind them, which keeps the controller off the port paths.
+  assign port_enable = rst_sync_n & func_rst_n;
 
   always_ff @(posedge clk) begin
     func_rst_n <= rst_sync_n & ~func_hold;

@@ -146,6 +146,9 @@ module rmp_tracker
   logic [1:0]         mirror_write;
   logic [1:0]         mirror_read;
   logic [ENTRY_W-1:0] mirror_head;
+  logic [ENTRY_W-1:0] mirror_head_next;
+  logic [ENTRY_W-1:0] mirror_push_entry;
+  logic [1:0]         mirror_read_next;
   logic [DEPTH-1:0]   sent_select;
   logic               sent_cancelled;
 
@@ -493,17 +496,22 @@ module rmp_tracker
     end
   end
 
+  assign mirror_push_entry = read_pending ? read_entry : alloc_index;
+
   always_ff @(posedge clk) begin
     if (erd_push) begin
-      mirror_entry[mirror_write] <= read_pending ? read_entry : alloc_index;
+      mirror_entry[mirror_write] <= mirror_push_entry;
     end
   end
 
-  assign mirror_head = mirror_entry[mirror_read];
+  // the head is kept in a register, decoded a cycle early, to keep the entry decode off the handshake path
+  assign mirror_read_next = mirror_read + {1'b0, erd_sent};
+  assign mirror_head_next = (erd_push && mirror_write == mirror_read_next) ? mirror_push_entry : mirror_entry[mirror_read_next];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    mirror_head <= mirror_head_next;
     for (int i = 0; i < DEPTH; i++) begin
-      sent_select[i] = mirror_head == ENTRY_W'(i);
+      sent_select[i] <= mirror_head_next == ENTRY_W'(i);
     end
   end
 
