@@ -72,7 +72,8 @@
    "+test=vectors",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3"
+   "+test=random +seed=3",
+   "+test=random +seed=4"
   ]
  },
  "spec": "doc/specification.rst",

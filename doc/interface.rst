@@ -155,8 +155,9 @@ Requests
      - accepted and discarded; sets ``STATUS.bad_opcode``
 
 ``txn_id`` is the home agent's transaction identifier. It is unique among the home agent's live transactions. A
-``txn_id`` can be reused as soon as the transaction that held it has ended, which for a transaction with an early
-read is after its snoop outcome has been sent. ``source`` is not interpreted.
+``txn_id`` can be reused as soon as the transaction that held it has ended. For a transaction whose early read was
+cancelled, that is from the cycle in which its cancel outcome is transferred on ``snp``, so a request reusing the
+``txn_id`` may transfer in the same cycle as the outcome. ``source`` is not interpreted.
 
 Responses
 ---------
@@ -238,7 +239,7 @@ when all of the following hold:
 - a tracker entry is free.
 
 The lookup then takes the lowest-numbered free entry. Otherwise no early read is issued, and the response gives
-``reason`` 1 (busy, for the first three) or 2 (full). A full tracker never stalls requests. The tracker has
+``reason`` 1 (busy, for the first three) or 2 (full), busy when both apply. A full tracker never stalls requests. The tracker has
 ``TRACKER_DEPTH`` entries. An entry that frees, or a line or ``txn_id`` that stops being busy, within the four cycles
 before the request reaches the tracker may or may not be seen as such by that request.
 

@@ -1,7 +1,7 @@
 module linosa_rmp
   import rmp_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 35
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,0 +1,928 @@
+  // resets
+  task automatic assert_reset_between_edges();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    sb_reset();
+  endtask
+
+  task automatic release_reset(int hold_cycles);
+    longint released;
+    repeat (hold_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    wait_readies_high(READY_RISE_LIMIT + 2, "after rst_n");
+    if (cycle - released > READY_RISE_LIMIT) begin
+      fail($sformatf("readies rose %0d cycles after rst_n, the limit is %0d", cycle - released, READY_RISE_LIMIT));
+    end
+  endtask
+
+  task automatic power_on_reset();
+    #1.0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    trst_n = 1'b1;
+    sb_reset();
+    release_reset(20);
+    tap_reset();
+  endtask
+
+  function automatic logic [45:0] fresh_line(int bank);
+    // regions whose tag nothing else uses, so they are never in the table
+    return {30'h3000_0000 | 30'(rnd(1 << 24)), 8'(rnd(256)), 2'(bank), 6'(rnd(64))};
+  endfunction
+
+  // a line in a new region of the bank, counted against the four ways of its set
+  function automatic logic [45:0] claimed_line(int bank);
+    logic [45:0] line;
+    do begin
+      line = fresh_line(bank);
+    end while (region_use[bank][line[15:8]] >= NUM_WAYS);
+    region_use[bank][line[15:8]]++;
+    return line;
+  endfunction
+
+  function automatic logic [15:0] directed_txn();
+    logic [15:0] txn;
+    do begin
+      txn = 16'h2000 | 16'(rnd(4096));
+    end while (txn_live[txn]);
+    txn_live[txn] = 1'b1;
+    return txn;
+  endfunction
+
+  task automatic set_traffic(int requests, int notices, int config_share);
+    req_rate = requests;
+    ntc_rate = notices;
+    cfg_percent = config_share;
+  endtask
+
+  task automatic wait_entries_free(int limit);
+    int n = 0;
+    bit busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (owner[e] >= 0 && !lk[owner[e]].freed) begin
+          busy = 1'b1;
+        end
+      end
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail("tracker entries still live after the drain");
+        return;
+      end
+    end
+  endtask
+
+  // workload
+  task automatic test_workload();
+    longint requests_before, notices_before, start, requests, notices;
+    int window = 3000;
+    build_regions(512, 4'hF, 256);
+    set_traffic(100, 100, 0);
+    outcome_delay_min = 8;
+    outcome_delay_max = 40;
+    cancel_percent = 50;
+    gen_enable = 1'b1;
+    wait_cycles(500);
+    requests_before = req_accepted;
+    notices_before = ntc_accepted;
+    start = cycle;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    wait_cycles(window);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    requests = (req_accepted - requests_before) * 1000 / (cycle - start);
+    notices = (ntc_accepted - notices_before) * 1000 / (cycle - start);
+    $display("FIGURE requests_per_kcycle %0d", requests);
+    $display("FIGURE notices_per_kcycle %0d", notices);
+    // one request and one notice per cycle, with a little room for bursts on one bank
+    if (requests < 990 || notices < 990) begin
+      fail($sformatf("the workload was accepted at %0d requests and %0d notices per 1000 cycles", requests, notices));
+    end
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // latency of an uncontended early read
+  task automatic test_latency();
+    longint worst = 0;
+    set_traffic(0, 0, 0);
+    for (int bank = 0; bank < 4; bank++) begin
+      int k;
+      longint edges;
+      wait_cycles(20);
+      send_lookup(fresh_line(bank), directed_txn());
+      k = last_lookup();
+      wait_lookup_response(k);
+      while (!lk[k].erd_seen) begin
+        @(posedge clk);
+        if (cycle - lk[k].t > 50) begin
+          fail("no early read within 50 cycles of an uncontended lookup");
+          break;
+        end
+      end
+      edges = lk[k].erd_visible - lk[k].t;
+      $display("early read of bank %0d valid %0d edges after the request", bank, edges);
+      if (edges > worst) begin
+        worst = edges;
+      end
+    end
+    $display("FIGURE early_read_cycles %0d", worst);
+    if (worst > 7) begin
+      fail($sformatf("early read took %0d cycles, the limit is 7", worst));
+    end
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // vectors from the reference model
+  task automatic send_notice_word(logic [47:0] data);
+    longint accepted_before = ntc_accepted;
+    ntc_q.push_back(data);
+    while (ntc_accepted == accepted_before) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic send_outcome_word(logic [15:0] data);
+    longint accepted_before = snp_accepted;
+    snp_q.push_back(data);
+    while (snp_accepted == accepted_before) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_vectors();
+    int fd;
+    string text, command;
+    logic [71:0] word;
+    int a, b, c, count = 0;
+    fd = $fopen("tests/cases/vectors.txt", "r");
+    if (fd == 0) begin
+      fail("cannot open tests/cases/vectors.txt");
+      return;
+    end
+    sb_enable = 1'b0;
+    expect_vectors = 1'b1;
+    auto_outcomes = 1'b0;
+    force_readies(1'b1, 1'b1, 1'b1);
+    wait_cycles(4);
+    while ($fgets(text, fd) != 0) begin
+      vector_line++;
+      if (text.len() == 0 || text[0] == "#") begin
+        continue;
+      end
+      void'($sscanf(text, "%s", command));
+      case (command)
+        "req": begin
+          void'($sscanf(text, "req %h", word));
+          send_request(word);
+        end
+        "ntc": begin
+          void'($sscanf(text, "ntc %h", word));
+          send_notice_word(word[47:0]);
+        end
+        "snp": begin
+          void'($sscanf(text, "snp %h", word));
+          send_outcome_word(word[15:0]);
+        end
+        "rsp": begin
+          void'($sscanf(text, "rsp %h", word));
+          exp_rsp.push_back(64'(word[15:0]));
+        end
+        "erd": begin
+          void'($sscanf(text, "erd %h", word));
+          exp_erd.push_back(word[63:0]);
+        end
+        "erc": begin
+          void'($sscanf(text, "erc %h", word));
+          exp_erc.push_back(64'(word[15:0]));
+        end
+        "ready": begin
+          void'($sscanf(text, "ready %d %d %d", a, b, c));
+          @(negedge clk);
+          force_readies(a != 0, b != 0, c != 0);
+        end
+        "idle": begin
+          void'($sscanf(text, "idle %d", a));
+          wait_ingress_idle();
+          wait_cycles(a);
+        end
+        "end": break;
+        default: fail($sformatf("unknown vector command: %s", text));
+      endcase
+      count++;
+    end
+    $fclose(fd);
+    wait_cycles(200);
+    if (exp_rsp.size() != 0 || exp_erd.size() != 0 || exp_erc.size() != 0) begin
+      fail($sformatf("vectors left %0d responses, %0d early reads and %0d cancels unseen", exp_rsp.size(),
+                     exp_erd.size(), exp_erc.size()));
+    end
+    if (count < 100) begin
+      fail($sformatf("only %0d vector commands read", count));
+    end
+    $display("vectors: %0d commands replayed", count);
+    expect_vectors = 1'b0;
+  endtask
+
+  // mbist through the tap
+  task automatic mbist_start(logic [2:0] control);
+    logic [63:0] out;
+    tap_instruction(IR_MBIST_CTRL);
+    arm_on_update = 1'b1;
+    tap_dr(3, 64'(control), out);
+    if (out[2:0] !== 3'b000) begin
+      fail($sformatf("MBIST_CTRL captured %b before the start, expected 000", out[2:0]));
+    end
+  endtask
+
+  task automatic mbist_finish(string what, output longint cycles);
+    bit done;
+    longint capture;
+    logic [22:0] status;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_poll_done(MBIST_LIMIT + 2000, tap_update_cycle_start, done, capture);
+    cycles = capture - tap_update_cycle_start;
+    if (!done) begin
+      fail($sformatf("%s: MBIST not done %0d cycles after the start", what, cycles));
+      finish_run();
+    end
+    tap_read_status(status);
+    if (status !== 23'h000001) begin
+      fail($sformatf("%s: MBIST_STATUS reads %h, expected done with no fail bit", what, status));
+    end
+    if (mbist_hold || mbist_armed) begin
+      fail($sformatf("%s: readies still low after MBIST done", what));
+    end else if (ready_rise_cycle > capture) begin
+      fail($sformatf("%s: readies rose after the capture that showed done", what));
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [22:0] status;
+    logic [63:0] out;
+    longint cycles;
+    watchdog_cycles = 80000;
+
+    tap_check_idcode();
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode();
+    tap_check_bypass();
+    tap_state_walk();
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status !== 23'h0) begin
+      fail($sformatf("MBIST_STATUS reads %h after trst_n, expected 0", status));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(3, 64'h0, out);
+    if (out[2:0] !== 3'b000) begin
+      fail($sformatf("MBIST_CTRL reads %b after trst_n", out[2:0]));
+    end
+    tap_dr(3, 64'h6, out);
+    tap_dr(3, 64'h0, out);
+    if (out[2:0] !== 3'b110) begin
+      fail($sformatf("MBIST_CTRL captured %b, expected the 110 written", out[2:0]));
+    end
+
+    // traffic with queued work everywhere
+    send_config_write(CFG_CTRL, 15'h0005);
+    build_regions(256, 4'hF, 256);
+    set_traffic(80, 80, 0);
+    rsp_ready_pct = 60;
+    erd_ready_pct = 25;
+    erc_ready_pct = 40;
+    gen_enable = 1'b1;
+    wait_cycles(400);
+
+    // full test, started in mid-traffic, with a trst_n pulse while it runs
+    mbist_start(3'b001);
+    gen_enable = 1'b0;
+    wait_cycles(3000);
+    if (!mbist_hold) begin
+      fail("functional logic not held during the MBIST test");
+    end
+    tap_trst_pulse();
+    tap_check_idcode();
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status !== 23'h0) begin
+      fail($sformatf("MBIST_STATUS reads %h after trst_n in a running test, expected 0", status));
+    end
+    mbist_finish("full test", cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > MBIST_LIMIT) begin
+      fail($sformatf("MBIST took %0d cycles, the limit is %0d", cycles, MBIST_LIMIT));
+    end
+    // one cycle per operation: March C- on eight backgrounds, the checkerboard and the tag sweep
+    if (cycles < 10 * 256 * 8 + 4 * 256 + 256) begin
+      fail($sformatf("MBIST done after %0d cycles, fewer than its operations take", cycles));
+    end
+
+    // traffic after the test, which has cleared the table, tracker and registers
+    rsp_ready_pct = 100;
+    erd_ready_pct = 100;
+    erc_ready_pct = 100;
+    for (int i = 0; i < 8; i++) begin
+      send_lookup({regions[i], 6'(rnd(64))}, directed_txn());
+    end
+    gen_enable = 1'b1;
+    wait_cycles(600);
+    quiesce_and_audit(1'b0);
+
+    // short test, then rst_n with start left at 1
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(3, 64'h0, out);
+    mbist_start(3'b101);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status !== 23'h0) begin
+      fail($sformatf("MBIST_STATUS reads %h while a new test runs, the start should clear it", status));
+    end
+    mbist_finish("checkerboard test", cycles);
+    $display("checkerboard test took %0d cycles", cycles);
+    if (cycles < 4 * 256 + 256 || cycles > 4000) begin
+      fail($sformatf("the checkerboard test took %0d cycles", cycles));
+    end
+
+    // start written as 1 again is no rising edge
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(3, 64'h5, out);
+    if (out[2:0] !== 3'b101) begin
+      fail($sformatf("MBIST_CTRL captured %b, expected the 101 written", out[2:0]));
+    end
+    for (int i = 0; i < 600; i++) begin
+      @(posedge clk);
+      if (!(req_ready && ntc_ready && snp_ready)) begin
+        fail("a second write of start=1 launched a test");
+        break;
+      end
+    end
+    assert_reset_between_edges();
+    release_reset(6);
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (!(req_ready && ntc_ready && snp_ready)) begin
+        fail("readies fell after rst_n with start left at 1, so the test ran again");
+        break;
+      end
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status !== 23'h000001) begin
+      fail($sformatf("MBIST_STATUS reads %h after rst_n, the copy should survive", status));
+    end
+    gen_enable = 1'b1;
+    wait_cycles(500);
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // rst_n and trst_n in mid-traffic
+  task automatic test_reset();
+    logic [45:0] first_fill_line;
+    logic [15:0] first_txn;
+    int k;
+    build_regions(256, 4'hF, 256);
+    set_traffic(100, 100, 3);
+    erd_ready_pct = 80;
+    gen_enable = 1'b1;
+    wait_cycles(700);
+
+    // wait for an edge with valid and ready high on every ingress, then fall between edges
+    snp_q.push_back({2'b00, 8'd0, 6'd3});
+    forever begin
+      @(posedge clk);
+      if (req_valid && req_ready && ntc_valid && ntc_ready && snp_valid && snp_ready) begin
+        break;
+      end
+      if (snp_q.size() == 0 && !snp_valid) begin
+        snp_q.push_back({2'b00, 8'd0, 6'd3});
+      end
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    sb_reset();
+    gen_enable = 1'b0;
+
+    // offers for the first cycle in which ready is high
+    first_fill_line = claimed_line(2);
+    first_txn = directed_txn();
+    req_q.push_back(make_request(OP_LOOKUP, first_txn, fresh_line(1)));
+    ntc_q.push_back({NTC_FILL, first_fill_line});
+    snp_q.push_back({SNP_CANCEL, 8'd0, 6'd0});
+    replace_offers = 1'b1;
+    release_reset(8);
+    @(posedge clk);
+    if (req_accepted == 0 || ntc_accepted == 0 || snp_accepted == 0) begin
+      fail("an access offered in the first ready cycle after rst_n was not taken");
+    end
+    if (lk_count != 1 || lk[0].t != req_ready_rise_cycle) begin
+      fail("the first lookup after rst_n was not taken at the first edge with req_ready high");
+    end
+    wait_lookup_response(0);
+    if (lk[0].state != DEC_ISSUED || lk[0].entry != 0) begin
+      fail("the first lookup after rst_n did not take entry 0");
+    end
+    wait_cycles(NOTICE_REFLECT + 20);
+    send_lookup(first_fill_line, directed_txn());
+    k = last_lookup();
+    wait_lookup_response(k);
+    quiesce_and_audit(1'b0);
+
+    // trst_n alone leaves traffic running
+    set_traffic(90, 90, 5);
+    erd_ready_pct = 70;
+    gen_enable = 1'b1;
+    wait_cycles(300);
+    begin
+      longint requests_before = req_accepted;
+      tap_trst_pulse();
+      if (req_accepted - requests_before < 20) begin
+        fail("requests stopped during a trst_n pulse");
+      end
+    end
+    tap_check_idcode();
+    wait_cycles(300);
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // egress ready toggling
+  task automatic test_egress();
+    build_regions(64, 4'hF, 256);
+    build_hot_lines(16);
+    hot_percent = 20;
+    set_traffic(90, 60, 15);
+    cancel_percent = 60;
+    outcome_delay_min = 0;
+    outcome_delay_max = 30;
+    rsp_ready_pct = 50;
+    erd_ready_pct = 50;
+    erc_ready_pct = 50;
+    burst_permille = 4;
+    gen_enable = 1'b1;
+    wait_cycles(2000);
+    quiesce_and_audit(1'b0);
+    rsp_ready_pct = 30;
+    erd_ready_pct = 70;
+    erc_ready_pct = 20;
+    gen_enable = 1'b1;
+    wait_cycles(2000);
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // outcomes around the early-read handshake
+  task automatic test_outcomes();
+    auto_outcomes = 1'b0;
+    set_traffic(0, 0, 0);
+    for (int iteration = 0; iteration < 144; iteration++) begin
+      logic [1:0] op = iteration % 2 ? SNP_CANCEL : SNP_MERGE;
+      int target = (iteration / 2) % 6;
+      int offset = (iteration / 12) % 12 - 8;
+      int count = 6;
+      int ids[6];
+      longint rise;
+      hold_erd_ready(1'b0);
+      erc_ready_pct = 50;
+      for (int i = 0; i < count; i++) begin
+        send_lookup(fresh_line(rnd(4)), directed_txn());
+        ids[i] = last_lookup();
+      end
+      for (int i = 0; i < count; i++) begin
+        wait_lookup_response(ids[i]);
+        if (lk[ids[i]].state != DEC_ISSUED) begin
+          fail($sformatf("directed lookup did not issue, %s", lk_name(ids[i])));
+        end
+      end
+      wait_cycles(12 + rnd(4));
+      rise = cycle + 6;
+      fork
+        begin
+          while (cycle < rise - 1) @(posedge clk);
+          hold_erd_ready(1'b1);
+        end
+        begin
+          while (cycle < rise + offset + target - 1) @(posedge clk);
+          send_outcome(op, lk[ids[target]].entry);
+          // the txn_id comes back at once, while a cancel is held on erc
+          if (op == SNP_CANCEL) begin
+            hold_erc_ready(1'b0);
+          end
+          send_lookup(fresh_line(rnd(4)), lk[ids[target]].txn);
+          wait_cycles(8);
+          free_erc_ready();
+        end
+      join
+      wait_cycles(rnd(6));
+      for (int i = 0; i < count; i++) begin
+        if (i != target) begin
+          send_outcome(rnd(2) ? SNP_CANCEL : SNP_MERGE, lk[ids[i]].entry);
+          wait_cycles(rnd(3));
+        end
+      end
+      wait_responses();
+      for (int k = ids[0]; k < lk_count; k++) begin
+        if (k > ids[count - 1] && lk[k].state == DEC_ISSUED && lk[k].outcome == OUT_NONE) begin
+          send_outcome(SNP_MERGE, lk[k].entry);
+        end
+      end
+      wait_entries_free(400);
+    end
+    free_erd_ready();
+    quiesce_and_audit(1'b0);
+    test_stale_issue_slot();
+    test_direct_path_race();
+  endtask
+
+  // a queued read dropped by its cancel, and its entry taken again and again while erd is stalled
+  task automatic test_stale_issue_slot();
+    int ids[$];
+    int last;
+    int reused = 0;
+    hold_erd_ready(1'b0);
+    erc_ready_pct = 100;
+    for (int i = 0; i < 5; i++) begin
+      send_lookup(fresh_line(rnd(4)), directed_txn());
+      ids.push_back(last_lookup());
+    end
+    foreach (ids[i]) begin
+      wait_lookup_response(ids[i]);
+    end
+    wait_cycles(10);
+    last = ids[3];
+    for (int round = 0; round < 40; round++) begin
+      int entry = lk[last].entry;
+      send_outcome(SNP_CANCEL, entry);
+      wait_cycles(8);
+      send_lookup(fresh_line(rnd(4)), directed_txn());
+      last = last_lookup();
+      wait_lookup_response(last);
+      reused += int'(lk[last].state == DEC_ISSUED && lk[last].entry == entry);
+      wait_cycles(2);
+    end
+    $display("stale issue slot: %0d of 40 lookups took the entry of the read just dropped", reused);
+    wait_cycles(10);
+    free_erd_ready();
+    wait_cycles(60);
+    for (int k = ids[0]; k < lk_count; k++) begin
+      if (lk[k].state == DEC_ISSUED && lk[k].outcome == OUT_NONE) begin
+        send_outcome(SNP_MERGE, lk[k].entry);
+      end
+    end
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // a lookup that reaches the tracker in each cycle around the payload read of the oldest queued read
+  task automatic test_direct_path_race();
+    for (int offset = -4; offset <= 8; offset++) begin
+      int ids[$];
+      longint pulse;
+      hold_erd_ready(1'b0);
+      for (int i = 0; i < 3; i++) begin
+        send_lookup(fresh_line(rnd(4)), directed_txn());
+        ids.push_back(last_lookup());
+      end
+      foreach (ids[i]) begin
+        wait_lookup_response(ids[i]);
+      end
+      send_outcome(SNP_MERGE, lk[ids[0]].entry);
+      wait_cycles(10);
+      pulse = cycle + 8;
+      fork
+        begin
+          while (cycle < pulse - 1) @(posedge clk);
+          hold_erd_ready(1'b1);
+          @(posedge clk);
+          hold_erd_ready(1'b0);
+        end
+        begin
+          // the lookup reaches the tracker four cycles after its transfer
+          while (cycle < pulse + offset - 5) @(posedge clk);
+          send_lookup(fresh_line(rnd(4)), directed_txn());
+          ids.push_back(last_lookup());
+        end
+      join
+      wait_cycles(20);
+      free_erd_ready();
+      wait_lookup_response(ids[3]);
+      for (int i = 1; i < 4; i++) begin
+        if (lk[ids[i]].state == DEC_ISSUED && lk[ids[i]].outcome == OUT_NONE) begin
+          send_outcome(SNP_MERGE, lk[ids[i]].entry);
+        end
+      end
+      wait_entries_free(400);
+    end
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // notice credits on one bank
+  task automatic test_credits();
+    longint low_run, worst_low, saw_low;
+    longint requests_before, notices_before, start;
+    int ids[$];
+    logic [45:0] evicted, filled[$];
+    watchdog_cycles = 80000;
+    noticed_lines.delete();
+    record_notices = 1'b1;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      // every notice to one bank in a new region while lookups keep its port busy
+      build_regions(48, 1 << bank, 256);
+      lookup_bank = bank;
+      notice_bank = bank;
+      notice_fresh_regions = 1'b1;
+      set_traffic(100, 100, 0);
+      gen_enable = 1'b1;
+      requests_before = req_accepted;
+      notices_before = ntc_accepted;
+      start = cycle;
+      low_run = 0;
+      worst_low = 0;
+      saw_low = 0;
+      while (cycle - start < 1500 && ntc_accepted - notices_before < 200) begin
+        @(posedge clk);
+        if (!ntc_ready) begin
+          low_run++;
+          saw_low++;
+          if (low_run > worst_low) begin
+            worst_low = low_run;
+          end
+        end else begin
+          low_run = 0;
+        end
+      end
+      $display("credits, bank %0d: %0d requests and %0d notices in %0d cycles, ntc_ready low %0d cycles, longest %0d",
+               bank, req_accepted - requests_before, ntc_accepted - notices_before, cycle - start, saw_low,
+               worst_low);
+      if (saw_low == 0) begin
+        fail($sformatf("ntc_ready never fell although every notice went to busy bank %0d", bank));
+      end
+      if (worst_low > 1000) begin
+        fail($sformatf("ntc_ready stayed low for %0d cycles", worst_low));
+      end
+      if ((req_accepted - requests_before) * 4 < cycle - start) begin
+        fail($sformatf("lookups to bank %0d starved while its notices waited for credits", bank));
+      end
+      notice_fresh_regions = 1'b0;
+      gen_enable = 1'b0;
+      quiesce_and_audit(1'b0);
+
+      // notices that wait behind a port held by lookups reach them by forwarding alone
+      evicted = claimed_line(bank);
+      filled.delete();
+      ntc_q.push_back({NTC_FILL, evicted});
+      wait_cycles(NOTICE_REFLECT + 20);
+      ntc_q.push_back({NTC_EVICT, evicted});
+      for (int i = 0; i < 6; i++) begin
+        filled.push_back(claimed_line(bank));
+        ntc_q.push_back({NTC_FILL, filled[i]});
+      end
+      set_traffic(100, 0, 0);
+      gen_enable = 1'b1;
+      wait_cycles(NOTICE_REFLECT + 20);
+      req_q.push_back(make_request(OP_LOOKUP, new_txn(), evicted));
+      foreach (filled[i]) begin
+        req_q.push_back(make_request(OP_LOOKUP, new_txn(), filled[i]));
+      end
+      wait_cycles(40);
+      gen_enable = 1'b0;
+      quiesce_and_audit(1'b0);
+
+      // merges and retirements together over a long stretch
+      build_regions(6, 1 << bank, 256);
+      set_traffic(100, 100, 0);
+      gen_enable = 1'b1;
+      low_run = 0;
+      worst_low = 0;
+      notices_before = ntc_accepted;
+      start = cycle;
+      while (cycle - start < 800) begin
+        @(posedge clk);
+        low_run = ntc_ready ? 0 : low_run + 1;
+        if (low_run > worst_low) begin
+          worst_low = low_run;
+        end
+      end
+      $display("merges, bank %0d: %0d notices in %0d cycles, longest ntc_ready low %0d", bank,
+               ntc_accepted - notices_before, cycle - start, worst_low);
+      if (worst_low > 400) begin
+        fail($sformatf("ntc_ready stayed low for %0d cycles while notices merged", worst_low));
+      end
+      if ((ntc_accepted - notices_before) * 10 < cycle - start) begin
+        fail("notices to merging regions hardly moved");
+      end
+      gen_enable = 1'b0;
+    end
+    lookup_bank = -1;
+    notice_bank = -1;
+    record_notices = 1'b0;
+
+    // no notice lost: every line looked up once the backlog has drained
+    quiesce_and_audit(1'b1);
+    settled_lookups = 1'b1;
+    for (int r = 0; r < 6; r++) begin
+      for (int index = 0; index < 64; index++) begin
+        req_q.push_back(make_request(OP_LOOKUP, new_txn(), {regions[r], 6'(index)}));
+      end
+    end
+    begin
+      bit looked_up[logic [45:0]];
+      foreach (noticed_lines[j]) begin
+        if (!looked_up.exists(noticed_lines[j])) begin
+          looked_up[noticed_lines[j]] = 1'b1;
+          req_q.push_back(make_request(OP_LOOKUP, new_txn(), noticed_lines[j]));
+        end
+      end
+      $display("credits: %0d noticed lines looked up after the backlog drained", looked_up.num());
+    end
+    wait_ingress_idle();
+    wait_responses();
+    settled_lookups = 1'b0;
+    quiesce_and_audit(1'b0);
+
+    // two lookups to one line in consecutive cycles
+    for (int i = 0; i < 8; i++) begin
+      logic [45:0] line = fresh_line(rnd(4));
+      req_q.push_back(make_request(OP_LOOKUP, directed_txn(), line));
+      req_q.push_back(make_request(OP_LOOKUP, directed_txn(), line));
+      wait_ingress_idle();
+      wait_cycles(20);
+    end
+    quiesce_and_audit(1'b0);
+
+    // a full tracker for the first of two lookups to one line
+    auto_outcomes = 1'b0;
+    for (int offset = -2; offset <= 6; offset++) begin
+      logic [45:0] line = fresh_line(rnd(4));
+      int first;
+      int victim;
+      hold_erd_ready(1'b0);
+      ids.delete();
+      for (int i = 0; i < DEPTH; i++) begin
+        req_q.push_back(make_request(OP_LOOKUP, directed_txn(), fresh_line(rnd(4))));
+      end
+      wait_ingress_idle();
+      wait_responses();
+      for (int k = 0; k < lk_count; k++) begin
+        if (lk[k].state == DEC_ISSUED && !lk[k].freed && lk[k].outcome == OUT_NONE) begin
+          ids.push_back(k);
+        end
+      end
+      if (ids.size() != DEPTH) begin
+        fail($sformatf("expected a full tracker, %0d entries live", ids.size()));
+      end
+      victim = ids[ids.size() - 1 - rnd(8)];
+      fork
+        begin
+          send_lookup(line, directed_txn());
+          first = last_lookup();
+          send_lookup(line, directed_txn());
+        end
+        begin
+          wait_cycles(offset + 2);
+          send_outcome(SNP_CANCEL, lk[victim].entry);
+        end
+      join
+      wait_responses();
+      $display("full tracker, outcome %0d cycles after the first lookup: first %s, second %s",
+               lk[victim].outcome_t - lk[first].t, lk[first].state == DEC_ISSUED ? "allocated" : "not allocated",
+               lk[first + 1].state == DEC_ISSUED ? "allocated" : "not allocated");
+      free_erd_ready();
+      foreach (ids[i]) begin
+        if (lk[ids[i]].outcome == OUT_NONE) begin
+          send_outcome(SNP_MERGE, lk[ids[i]].entry);
+        end
+      end
+      for (int k = first; k < lk_count; k++) begin
+        if (lk[k].state == DEC_ISSUED && lk[k].outcome == OUT_NONE) begin
+          send_outcome(SNP_MERGE, lk[k].entry);
+        end
+      end
+      wait_entries_free(400);
+    end
+    auto_outcomes = 1'b1;
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // seeded random mixes
+  task automatic test_random();
+    int flavour = int'(seed % 4);
+    int phases = 4;
+    build_regions(flavour == 2 ? 24 : 160, 4'hF, flavour == 2 ? 32 : 256);
+    build_hot_lines(flavour == 2 ? 6 : 16);
+    hot_percent = flavour == 2 ? 40 : 20;
+    set_traffic(85, 70, 8);
+    bad_op_permille = 5;
+    bad_ntc_permille = 5;
+    bad_snp_permille = 3;
+    reuse_percent = 30;
+    outcome_delay_min = 0;
+    outcome_delay_max = 40;
+    rsp_ready_pct = 80;
+    erd_ready_pct = 70;
+    erc_ready_pct = 70;
+    burst_permille = 3;
+    case (flavour)
+      2: begin
+        rsp_ready_pct = 60;
+        erd_ready_pct = 40;
+        erc_ready_pct = 40;
+        burst_permille = 10;
+        cancel_percent = 80;
+        reuse_percent = 60;
+      end
+      3: begin
+        cfg_percent = 25;
+        disable_percent = 20;
+        bad_op_permille = 30;
+        bad_ntc_permille = 30;
+        bad_snp_permille = 15;
+      end
+      default: ;
+    endcase
+    gen_enable = 1'b1;
+    for (int phase = 0; phase < phases; phase++) begin
+      wait_cycles(1000 + rnd(500));
+      if (flavour == 3 || phase == 1) begin
+        tap_trst_pulse();
+      end
+      if (flavour == 0 && phase == 2) begin
+        // rst_n at a random point between edges
+        @(posedge clk);
+        #(period_ns * (0.1 + 0.8 * real'(rnd(100)) / 100.0));
+        rst_n = 1'b0;
+        sb_reset();
+        release_reset(3 + rnd(10));
+      end
+      quiesce_and_audit(1'b0);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    vector_line = 1;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    epoch = 0;
+    sb_enable = 1'b1;
+    sb_prediction = 1'b1;
+    settled_lookups = 1'b0;
+    record_notices = 1'b0;
+    expect_vectors = 1'b0;
+    rsp_burst = 0;
+    erd_burst = 0;
+    erc_burst = 0;
+    arm_on_update = 1'b0;
+    replace_offers = 1'b0;
+    mbist_armed_cycle = 0;
+    req_ready_rise_cycle = 0;
+    foreach (reason_count[i]) begin
+      reason_count[i] = 0;
+    end
+    issued_count = 0;
+    dropped_count = 0;
+    txn_busy_count = 0;
+    req_accepted = 0;
+    ntc_accepted = 0;
+    snp_accepted = 0;
+    rsp_transfers = 0;
+    erd_transfers = 0;
+    erc_transfers = 0;
+    protocol_exempt = 1'b1;
+    reset_acted = 1'b0;
+    rst_seen_low = 1'b0;
+    mbist_armed = 1'b0;
+    mbist_hold = 1'b0;
+    ready_rise_cycle = 0;
+    readies_up = 1'b0;
+    req_taken = 1'b0;
+    ntc_taken = 1'b0;
+    snp_taken = 1'b0;
+    rsp_prev = '{default: 0};
+    erd_prev = '{default: 0};
+    erc_prev = '{default: 0};
+    fresh_region = 0;
+    sb_reset();
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "reset": test_reset();
+      "egress": test_egress();
+      "outcomes": test_outcomes();
+      "credits": test_credits();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
