@@ -6,6 +6,34 @@ synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_synth.v"
 odb = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb"
 gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
 
+# port budgets of the partition: inputs come from the top's router logic, outputs feed the
+# top's cycle-4 tracker decision, so the lookup result leaves the most time outside
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rmp_bank_func.sdc"]
@@ -23,3 +51,12 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# top macros, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]

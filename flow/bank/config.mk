@@ -1,0 +1,65 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rmp_bank
+export DESIGN_NICKNAME = rmp_bank
+
+BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_FLOW_DIR = $(BANK_ROOT)/flow/bank
+BANK_MACROS = fakeram_256x128 fakeram_256x64
+
+export NUM_CORES = 6
+
+# synthesis
+BANK_RTL ?= $(addprefix $(BANK_ROOT)/rtl/, \
+  rmp_pkg.sv \
+  rmp_clock_gate.sv \
+  rmp_collar_sp.sv \
+  rmp_sram_tag.sv \
+  rmp_sram_bitmap.sv \
+  rmp_bank_pub.sv \
+  rmp_bank_lookup.sv \
+  rmp_bank_engine.sv \
+  rmp_bank.sv)
+export VERILOG_FILES = $(BANK_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BANK_ROOT)/flow/constraints/rmp_bank_func.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# the flow repairs both corners; the macros have a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# test controls stay free in the flow, so func, mbist and shift paths are all repaired
+export FLOW_ALL_MODES = 1
+
+# floorplan
+BANK_OUTLINE = $(WORK_HOME)/floorplan/outline.mk
+-include $(BANK_OUTLINE)
+export POST_FLOORPLAN_TCL = $(BANK_ROOT)/flow/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# repair margins, in ps like the rest of the kit's timing
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

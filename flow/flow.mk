@@ -1,0 +1,75 @@
+BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BANK_WORK = $(BANK_ROOT)/build/flow/rmp_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/rmp_bank/base
+BANK_CONFIG = $(BANK_ROOT)/flow/bank/config.mk
+BANK_PLACED = $(BANK_WORK)/rmp_bank_placed.odb
+BANK_VIEWS = $(BANK_WORK)/views
+BANK_FLOORPLAN = $(BANK_ROOT)/flow/common/floorplan.py
+BANK_OPENROAD_PYTHON = openroad -python -exit -no_splash -threads 6
+
+# The platform sets its own DONT_USE_CELLS after the design's, so the list goes on the command line. DFFHQx4 has no
+# scan twin.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+  WORK_HOME=$(BANK_WORK) NUM_CORES=6 DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-timing bank-check-floorplan bank-early FORCE
+
+bank-synth: $(BANK_RESULTS)/1_synth.odb
+bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+bank-place: $(BANK_PLACED)
+
+# synthesis decides itself whether the rtl or the settings changed
+$(BANK_RESULTS)/1_synth.odb: FORCE
+	$(BANK_ORFS) synth
+	grep -E "Number of cells|Chip area" $(BANK_WORK)/reports/asap7/rmp_bank/base/synth_stat.txt | tail -2
+
+# floorplan, with the outline from the synthesized area and the macros and pins placed by query
+$(BANK_WORK)/floorplan/outline.mk: $(BANK_RESULTS)/1_synth.odb $(BANK_FLOORPLAN)
+	mkdir -p $(dir $@)
+	$(BANK_OPENROAD_PYTHON) $(BANK_FLOORPLAN) outline $< $@
+
+$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_WORK)/floorplan/outline.mk $(BANK_ROOT)/flow/common/scan_swap.tcl
+	$(BANK_ORFS) do-2_1_floorplan
+
+$(BANK_RESULTS)/2_2_floorplan_macro.odb: $(BANK_RESULTS)/2_1_floorplan.odb $(BANK_FLOORPLAN)
+	$(BANK_OPENROAD_PYTHON) $(BANK_FLOORPLAN) place $< $@ $(BANK_ROOT)/flow/bank/pin_order.txt
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/2_2_floorplan_macro.odb $(BANK_ROOT)/flow/bank/pdn.tcl
+	$(BANK_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# placement, then repair against the placed wires
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb
+	$(BANK_ORFS) do-place
+
+$(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
+	$(BANK_ORFS) do-3_6_place_repair_timing
+
+$(BANK_PLACED): $(BANK_RESULTS)/3_6_place_repair_timing.odb
+	cp $< $@
+
+# setup and hold in each mode at both corners
+bank-timing: $(BANK_PLACED)
+	mkdir -p $(BANK_WORK)/timing
+	for mode in func mbist shift; do for corner in slow fast; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/report_modes.tcl CORNERS=$$corner BANK_MODE=$$mode \
+	    BANK_DATABASE=$(BANK_PLACED) BANK_ROOT=$(BANK_ROOT) BANK_REPORTS=$(BANK_WORK)/timing \
+	    RUN_LOG_NAME_STEM=timing_$${mode}_$$corner > /dev/null || exit 1; \
+	  grep -E "^mode|^worst|^tns" $(BANK_WORK)/logs/asap7/rmp_bank/base/timing_$${mode}_$$corner.log; \
+	done; done
+
+# timing views for the top, one corner a session
+bank-views: $(BANK_VIEWS)/rmp_bank_slow.lib $(BANK_VIEWS)/rmp_bank_fast.lib $(BANK_VIEWS)/rmp_bank_typical.lib
+
+$(BANK_VIEWS)/rmp_bank_%.lib: $(BANK_PLACED) $(BANK_ROOT)/flow/bank/views.tcl
+	mkdir -p $(BANK_VIEWS)
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/views.tcl CORNERS=$* BANK_DATABASE=$(BANK_PLACED) \
+	  BANK_VIEWS=$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$*
+
+bank-check-floorplan: $(BANK_PLACED)
+	$(BANK_OPENROAD_PYTHON) $(BANK_ROOT)/scripts/check_floorplan.py $(BANK_PLACED)
+
+bank-early: $(BANK_PLACED)
+	cd $(BANK_ROOT) && signoff run signoff/rmp_bank.toml --early $(BANK_PLACED) --out build/flow/signoff_early
+
+FORCE:
