@@ -13,7 +13,7 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
   WORK_HOME=$(BANK_WORK) NUM_CORES=6 DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-views bank-timing bank-check-floorplan bank-early FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-timing bank-check-floorplan bank-check-placed bank-early FORCE
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -45,8 +45,12 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb
 $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) do-3_6_place_repair_timing
 
-$(BANK_PLACED): $(BANK_RESULTS)/3_6_place_repair_timing.odb
-	cp $< $@
+$(BANK_PLACED): $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_ROOT)/flow/common/supply_connect.tcl
+	IN_DB=$< OUT_DB=$@ openroad -exit -no_splash -threads 6 $(BANK_ROOT)/flow/common/supply_connect.tcl
+
+# legal cells and macros, every supply pin on a net, each supply net in one piece
+bank-check-placed: $(BANK_PLACED)
+	PLACED_DB=$(BANK_PLACED) openroad -exit -no_splash -threads 6 $(BANK_ROOT)/flow/common/check_placed.tcl
 
 # setup and hold in each mode at both corners
 bank-timing: $(BANK_PLACED)

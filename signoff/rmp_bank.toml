@@ -2,7 +2,7 @@ include = "signoff/rmp_bank.limits.toml"
 design = "designs/rmp_bank.json"
 
 [files]
-synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_synth.v"
+synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v"
 odb = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb"
 gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
 
