@@ -54,6 +54,7 @@
  "bench": {
   "top": "linosa_rmp_tb",
   "files": [
+   "tb/linosa_rmp_tb_pkg.sv",
    "tb/linosa_rmp_tb.sv"
   ],
   "inc": [],
@@ -89,9 +90,7 @@
  "flow": {
   "config": "flow/top/config.mk",
   "sdc": [
-   "flow/constraints/linosa_rmp_func.sdc",
-   "flow/constraints/linosa_rmp_mbist.sdc",
-   "flow/constraints/linosa_rmp_shift.sdc"
+   "flow/constraints/linosa_rmp_func.sdc"
   ]
  },
  "goal": {

@@ -49,6 +49,7 @@
    "rtl/rmp_tap.sv",
    "rtl/rmp_mbist.sv",
    "rtl/linosa_rmp.sv",
+   "tb/linosa_rmp_tb_pkg.sv",
    "tb/linosa_rmp_tb.sv"
   ],
   "inc": [],
@@ -82,9 +83,7 @@
  "flow": {
   "config": "flow/bank/config.mk",
   "sdc": [
-   "flow/constraints/rmp_bank_func.sdc",
-   "flow/constraints/rmp_bank_mbist.sdc",
-   "flow/constraints/rmp_bank_shift.sdc"
+   "flow/constraints/rmp_bank_func.sdc"
   ]
  },
  "goal": {

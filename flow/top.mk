@@ -25,20 +25,20 @@ top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	$(TOP_FLOW) place place_repair_timing
 
 # setup and hold in each mode at both corners
 top-timing:
 	mkdir -p $(TOP_WORK)/timing
 	for mode in func mbist shift; do for corner in slow fast; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_modes.tcl CORNERS=$$corner TOP_MODE=$$mode \
-	    TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_ROOT=$(TOP_ROOT) TOP_REPORTS=$(TOP_WORK)/timing \
+	    TOP_DATABASE=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_ROOT=$(TOP_ROOT) TOP_REPORTS=$(TOP_WORK)/timing \
 	    RUN_LOG_NAME_STEM=timing_$${mode}_$$corner > /dev/null || exit 1; \
 	  grep -E "^mode|^worst|^tns" $(TOP_WORK)/logs/asap7/linosa_rmp/base/timing_$${mode}_$$corner.log; \
 	done; done
 
 top-early:
-	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/signoff_early
+	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out $(TOP_WORK)/signoff_early
 
 top-early-synth:
 	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/signoff_early_synth

@@ -9,10 +9,28 @@ if {$scan_enable eq "NULL"} {
 # Swap each plain flop for the scan flop of its drive strength. Both have only QN, so the data pins keep their
 # nets. The scan input joins the flop's own D net until the chains are stitched by placement, so that no tie
 # cells are added now and removed later.
+# Flops that stay out of the chains: the TAP (clocked by tck, reset by trst_n) and the reset synchronizer, whose
+# flops clear asynchronously.
+set unscanned [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+
+proc is_unscanned {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
+    continue
+  }
+  if {[is_unscanned [$inst getName] $unscanned]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -39,11 +57,11 @@ foreach inst [$block getInsts] {
 set left [list]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+  if {[regexp {^(DFF|DHL|DLL)} $master_name] && ![is_unscanned [$inst getName] $unscanned]} {
     lappend left "[$inst getName] ($master_name)"
   }
 }
 if {[llength $left] > 0} {
   utl::error FLW 2 "flops without a scan twin: [join [lrange $left 0 9] {, }]"
 }
-utl::info FLW 3 "scan flops swapped in: $swapped"
+utl::info FLW 3 "scan flops swapped in: $swapped, flops kept out of the chains: $kept"

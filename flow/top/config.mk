@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = linosa_rmp
+export DESIGN_NICKNAME = linosa_rmp
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
+
+# sources and macros
+# the bank's own sources stay out: it is a hardened macro here
+TOP_SOURCES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json; \
+  bank = set(json.load(open("$(PROJECT_ROOT)/designs/rmp_bank.json"))["files"]) - {"rtl/rmp_pkg.sv", "rtl/rmp_clock_gate.sv"}; \
+  print(" ".join(f for f in json.load(open("$(PROJECT_ROOT)/design.json"))["files"] if f not in bank))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(TOP_SOURCES))
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/linosa_rmp_func.sdc
+
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/rmp_bank/views
+REGFILES = fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/rmp_bank.lef $(foreach m,$(REGFILES),$(PLATFORM_DIR)/lef/$(m).lef)
+REGFILE_LIBS = $(foreach m,$(REGFILES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/rmp_bank_slow.lib $(REGFILE_LIBS)
+
+# corners: synthesis maps at the slow one, the flow repairs at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/rmp_bank_slow.lib $(REGFILE_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/rmp_bank_fast.lib $(REGFILE_LIBS)
+export ASAP7_USE_VT = LVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# the stock adder map brings in HAxp5, a weak cell that the dont-use list otherwise bars
+export ADDER_MAP_FILE =
+
+# test controls stay free in the flow, so func, mbist and shift paths are all repaired
+export FLOW_ALL_MODES = 1
+
+# floorplan
+export FLOORPLAN_DEF = $(OBJECTS_DIR)/floorplan.def
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/regions.tcl
+
+# scan flops after floorplan; the TAP and the reset synchronizer stay out of the chains
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export SCAN_EXCLUDE = u_tap/* u_reset_sync/*
+
+# placement
+export PLACE_DENSITY = 0.55
+# the placement improver moves fenced cells out of their region (DPL-0008)
+export ENABLE_DPO = 0
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,47 @@
+source $::env(OBJECTS_DIR)/bumps.tcl
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps from the cells up to the bumps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 and M9 pairs run under every bump row and column and halfway between them, VDD 4 um below or left of
+# the bump centre and VSS 4 um above or right of it
+lassign [ord::get_core_area] core_x core_y
+set strap_width 1.6
+set strap_spacing [expr {2 * $bump_strap_offset - $strap_width}]
+set strap_pitch [expr {$bump_pitch / 2}]
+set m8_offset [expr {fmod($bump_first_y - $bump_strap_offset - $core_y, $strap_pitch)}]
+set m9_offset [expr {fmod($bump_first_x - $bump_strap_offset - $core_x, $strap_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset \
+  -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset \
+  -starts_with POWER
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts need 45 nm of space in the rule deck, more than the 34 nm of the LEF
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# V8 arrays at the LEF's spacing fail the layout check, so they are spread
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their M6 pins meet the M7 straps
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells rmp_bank -halo {0.5 0.5 0.5 0.5}
+# V6 cuts need 45 nm of space in the rule deck, more than the 34 nm of the LEF
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+# register files: their M4 pins meet the M5 straps
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid regfile -layers {M4 M5}
