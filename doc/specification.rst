@@ -336,3 +336,98 @@ data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears t
 
 Each operation takes one cycle: 10 × 256 × 8 = 20,480 cycles for March C- and 4 × 256 = 1,024 for the checkerboard,
 then the pipeline drain and the 256-cycle tag sweep, about 21,800 cycles.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - case analysis
+     - what is timed
+   * - ``func``
+     - 1.0 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0, MBIST active register at 0
+     - functional paths and ports
+   * - ``mbist``
+     - 1.0 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0, MBIST active register at 1
+     - controller, collars and SRAM paths
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - scan chains and lockup latches
+
+``tck`` is defined in every mode. Each mode has its own SDC for each level (flow/constraints/). Uncertainty is 30 ps
+for setup and 8 ps for hold on both clocks. Derates are 5% early and late on cells and nets and 10% on the SRAM
+macros, which have a typical view only. Paths between ``clk`` and ``tck`` and from the two asynchronous resets are
+bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``.
+
+Timing budgets
+--------------
+
+A mesh port has 650 ps outside, so 350 ps remain inside. Taking off 30 ps of uncertainty, 5% derate on the rest and
+up to 30 ps of port-register skew leaves about 275 ps for a port buffer, the wire to the register and its setup.
+Ingress data and valid therefore go straight into flops, and readies come from flops. The egress readies drive only
+the hold mux of their output register.
+
+The partition's ports are budgeted from the top's paths. Its inputs come from the router's cycle-1 logic, which
+leaves the ingress register, decodes the bank and crosses the channel, so the partition allows 600 ps outside and
+registers each input at once. Its lookup result feeds the tracker's cycle-4 decision at the top, so the partition
+drives it from a register with 750 ps outside. Its other outputs are registered with 600 ps outside.
+
+In B1 the SRAM read takes about 240 ps at SS with the 10% derate, which leaves about 700 ps for the four-way tag
+compare, the bit select, the forwarding correction and the result register. The 16-entry region compare and the 64:1
+selects stay in B0, where the SRAM address path is short.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - first synthesis
+   * - bank cells
+     - 22,000
+     - 19,985
+   * - top cells, ``TRACKER_DEPTH`` 35
+     - 17,000
+     - 25,370
+   * - all levels
+     - 105,000
+     - 105,310
+
+The tracker costs about 455 cells an entry, and ``TRACKER_DEPTH`` is 35, the depth that brings the whole design
+nearest to 105,000 cells at the first synthesis. The figures come from the ORFS synthesis of each level
+(runs/2026-12-20-cell-count.rst).
+
+Floorplan
+---------
+
+The bank outline is derived from its synthesized area at 54% utilization (cells, taps and macros over the core) and
+came out at 124.9 x 114.5 um. The five SRAMs stand in three columns on the west side: bitmaps 2 and 3, bitmaps 0 and
+1, then the tag SRAM beside the logic. Each column is mirrored so that its M4 pins, all on the macro's left edge,
+face east, with a pin-access gap beside it. All signal pins are on the east edge, grouped from south to north as
+lookup, MBIST, clock, reset, scan and notice. The pin order is written by the floorplan generator to
+flow/bank/pin_order.txt.
+
+At the top the four banks form a 2 x 2 array with 10 um channels: ``u_bank0`` south-west R0, ``u_bank1`` south-east
+MY, ``u_bank2`` north-west R0 and ``u_bank3`` north-east MY, so every bank's pin edge faces the centre channel. The
+die is 306.5 x 265.1 um. The south band holds the request ingress, router, configuration and response egress beside
+the mesh pins. The east column holds the tracker, the payload SRAM at the middle of the array and the early-read
+port. The north band holds the notice and snoop ingress, with the backlog SRAM at its east end. The west strip holds
+the TAP, the MBIST controller and the scan pins. The reset synchronizer is left to the placer near the centre,
+because its output gates every ready and valid on three edges.
+
+Power
+-----
+
+A bank has M1 and M2 rails and M5 and M6 straps, with its VDD and VSS pins on M6, and routes signals on M1 to M6.
+The top routes signals on M1 to M7, joins the banks' M6 pins with M7 straps, and carries power on M8 and M9 from
+bumps on a 50 um pitch, VDD and VSS alternating in a checkerboard. M8 and M9 straps run under every bump, and each
+bump is fed at seven points along its M9 strap over a 16 um pad. The static drop limit is 3% per rail at 1.25 times
+the workload's power, which is 2.4% at the workload's own power, shared as 2.0% for the top and 0.4% for a bank.
