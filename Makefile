@@ -12,9 +12,14 @@ test bench:
 	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_bank
 
-# continuous integration: function checks and the flow through placement, side by side
+# continuous integration: the function checks beside the flow through placement. The flow's stages must run in
+# order, so the two halves run as separate makes with no shared job server.
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; checks=$$?; \
+	cat $(BUILD)/ci-function.log; \
+	test $$flow -eq 0 && test $$checks -eq 0
 
 ci-function:
 	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is setup at SS and hold at FF in the func mode, from the
+flow's per-mode reports (``make bank-timing``, ``make top-timing``), with ideal clocks before the clock tree.
+Overflow and DRC count are those of global and detailed routing, which no run has reached yet. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um)
+     - record
+   * - bank-place-1
+     - ``rmp_bank``
+     - global placement and repair
+     - +68.6
+     - 0
+     - +0.78
+     - not routed
+     - not routed
+     - 124.85 x 114.48
+     - 2026-12-20-bank-place-1.rst
+   * - top-place-1
+     - ``linosa_rmp``
+     - global placement and repair
+     - +1.6 (-110 before repair)
+     - 0 (-194 before repair)
+     - +0.9
+     - not routed
+     - not routed
+     - 306.5 x 265.1
+     - 2026-12-20-top-place-1.rst
+   * - top-place-2
+     - ``linosa_rmp``
+     - global placement and repair, scan flops in
+     - +1.02
+     - 0
+     - +0.54
+     - not routed
+     - not routed
+     - 306.5 x 265.1
+     - 2026-12-20-top-place-2.rst
+
+The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``) are drawn from the placed databases by
+scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+and the function checks in 2026-12-20-bench.rst.
