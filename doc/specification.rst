@@ -334,8 +334,13 @@ boundary register or a matching one at the top. A collar ignores commands whose 
 It drives the macro while ``bist_active`` is high, keeps the expected word of a read for one cycle, compares the read
 data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears the fail bits at start.
 
-Each operation takes one cycle: 10 × 256 × 8 = 20,480 cycles for March C- and 4 × 256 = 1,024 for the checkerboard,
-then the pipeline drain and the 256-cycle tag sweep, about 21,800 cycles.
+Each operation takes one cycle over addresses 0 to 255. March C- (DFT Design: MBIST Algorithm Test, section 2) takes
+10N operations a background, 2,560 cycles, and eight backgrounds take 20,480. The checkerboard adds 4N = 1,024. The
+start bit passes two synchronizer flops and the edge detector, and the first command leaves about 4 cycles after the
+Update-DR. After the last operation ``bist_active`` stays high for three cycles so that the last read is compared,
+and the banks' tag sweeps write their first word exactly 6 cycles after the last test operation. ``done`` rises one
+cycle after all four sweeps have ended, about 262 cycles after the hold falls. The whole test takes about 21,780
+cycles from the Update-DR, against the specification's limit of 25,000.
 
 Modes
 -----

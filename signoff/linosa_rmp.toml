@@ -29,9 +29,11 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rmp_bank"

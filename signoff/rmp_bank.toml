@@ -48,9 +48,11 @@ sdc = ["flow/constraints/rmp_bank_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 # top macros, for the bench that tests the bank where it stands
 [[macro]]

@@ -43,6 +43,10 @@ module linosa_rmp_tb;
   localparam int FATE_TIMEOUT = 64;
   localparam int MBIST_LIMIT = 25000;
   localparam int READY_RISE_LIMIT = 270;
+  localparam int MBIST_TRACED[4] = '{5, 18, 20, 21};
+  // Cycles from the last test operation to the first tag sweep write. The specification gives no number
+  // for the drain, so this is the controller's three drain cycles, its release and the bank boundary.
+  localparam longint MBIST_DRAIN_GAP = 6;
 
   localparam logic [14:0] CTRL_RESET = 15'h0001;
 
@@ -230,6 +234,8 @@ module linosa_rmp_tb;
     longint t_lo;
     longint t_hi;
     bit rsp_seen;
+    bit miss;
+    bit hit;
     bit erd_seen;
     longint erd_visible;
     longint erd_accept;
@@ -561,6 +567,8 @@ module linosa_rmp_tb;
     string who = lk_name(k);
 
     lk[k].rsp_seen = 1'b1;
+    lk[k].miss = miss;
+    lk[k].hit = hit;
     t_hi = r - 2;
     if (lk[k].erd_seen && lk[k].erd_visible - 2 < t_hi) begin
       t_hi = lk[k].erd_visible - 2;
@@ -1110,6 +1118,7 @@ module linosa_rmp_tb;
   bit replace_offers;
   bit arm_on_update;
   longint tap_update_cycle_start;
+  logic [1:0] mbist_algorithm;
 
   function automatic void vector_check(string port, logic [63:0] data, ref logic [63:0] expected[$]);
     logic [63:0] item;
@@ -1186,6 +1195,7 @@ module linosa_rmp_tb;
           mbist_hold_cycle = cycle;
           readies_up = 1'b0;
           sb_reset();
+          mbist_record_start();
         end else if (cycle - mbist_armed_cycle > 64) begin
           fail("readies and valids did not fall within 64 cycles of the MBIST start");
           mbist_armed = 1'b0;
@@ -1198,6 +1208,7 @@ module linosa_rmp_tb;
           end
           mbist_hold = 1'b0;
           ready_rise_cycle = cycle;
+          linosa_rmp_tb_pkg::recording = 1'b0;
         end
         if (rsp_valid || erd_valid || erc_valid) begin
           fail("an egress valid is high during an MBIST test");

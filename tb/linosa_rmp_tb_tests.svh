@@ -231,6 +231,7 @@
   // mbist through the tap
   task automatic mbist_start(logic [2:0] control);
     logic [63:0] out;
+    mbist_algorithm = control[2:1];
     tap_instruction(IR_MBIST_CTRL);
     arm_on_update = 1'b1;
     tap_dr(3, 64'(control), out);
@@ -239,7 +240,7 @@
     end
   endtask
 
-  task automatic mbist_finish(string what, output longint cycles);
+  task automatic mbist_finish(string what, output longint cycles, input logic [21:0] expected_fail = '0);
     bit done;
     longint capture;
     logic [22:0] status;
@@ -251,21 +252,256 @@
       finish_run();
     end
     tap_read_status(status);
-    if (status !== 23'h000001) begin
-      fail($sformatf("%s: MBIST_STATUS reads %h, expected done with no fail bit", what, status));
+    if (status !== {expected_fail, 1'b1}) begin
+      fail($sformatf("%s: MBIST_STATUS reads %h, expected done with fail bits %h", what, status, expected_fail));
     end
     if (mbist_hold || mbist_armed) begin
       fail($sformatf("%s: readies still low after MBIST done", what));
     end else if (ready_rise_cycle > capture) begin
       fail($sformatf("%s: readies rose after the capture that showed done", what));
     end
+    mbist_check_counts(what, mbist_algorithm, expected_fail == '0);
+  endtask
+
+  // macro geometry by fail bit
+  function automatic int macro_depth(int id);
+    return id == linosa_rmp_tb_pkg::PAYLOAD_MACRO ? 64 : id == linosa_rmp_tb_pkg::BACKLOG_MACRO ? 128 : 256;
+  endfunction
+
+  function automatic int macro_width(int id);
+    return id < linosa_rmp_tb_pkg::PAYLOAD_MACRO && id % 5 == 0 ? 128 : 64;
+  endfunction
+
+  function automatic bit is_tag(int id);
+    return id < linosa_rmp_tb_pkg::PAYLOAD_MACRO && id % 5 == 0;
+  endfunction
+
+  // test word of a march background or of the checkerboard
+  function automatic logic [127:0] mbist_word(int width, bit checkerboard, int background, int address, bit invert);
+    logic [127:0] word = '0;
+    for (int j = 0; j < width; j++) begin
+      if (checkerboard) begin
+        word[j] = j[0] ^ address[0] ^ invert;
+      end else begin
+        word[j] = (background != 0 && j[background - 1]) ^ invert;
+      end
+    end
+    return word;
+  endfunction
+
+  // mbist elements as {order, operations}, with each operation as {write, invert}
+  localparam int ORDER_ANY = 0;
+  localparam int ORDER_UP = 1;
+  localparam int ORDER_DOWN = 2;
+
+  function automatic void mbist_element(bit checkerboard, int element, output int order, output int count,
+                                        output bit [1:0] ops[2]);
+    ops[1] = 2'b00;
+    if (checkerboard) begin
+      order = ORDER_UP;
+      count = 1;
+      ops[0] = {!element[0], element[1]};
+      return;
+    end
+    case (element)
+      0: begin order = ORDER_ANY; count = 1; ops[0] = 2'b10; end
+      1: begin order = ORDER_UP; count = 2; ops[0] = 2'b00; ops[1] = 2'b11; end
+      2: begin order = ORDER_UP; count = 2; ops[0] = 2'b01; ops[1] = 2'b10; end
+      3: begin order = ORDER_DOWN; count = 2; ops[0] = 2'b00; ops[1] = 2'b11; end
+      4: begin order = ORDER_DOWN; count = 2; ops[0] = 2'b01; ops[1] = 2'b10; end
+      default: begin order = ORDER_ANY; count = 1; ops[0] = 2'b00; end
+    endcase
+  endfunction
+
+  // The whole operation stream of one macro against the specification. Elements in any order may
+  // visit the addresses in any order within their own cycles, the others run at one operation per cycle.
+  function automatic void mbist_check_trace(string what, int id, logic [1:0] algorithm, longint drain_gap);
+    int depth = macro_depth(id);
+    int width = macro_width(id);
+    int n = 0;
+    linosa_rmp_tb_pkg::access_t stream[$] = linosa_rmp_tb_pkg::trace.find(item) with (item.id == id);
+    int size = stream.size();
+    int passes = algorithm == 2'd2 ? 1 : algorithm == 2'd1 ? 8 : 9;
+    int expected = depth * (passes == 1 ? 4 : 10 * 8 + (passes == 9 ? 4 : 0)) + (is_tag(id) ? 256 : 0);
+    longint slot = 0;
+    longint period_ps = longint'(period_ns * 1000.0);
+    longint t0 = -1;
+    longint last_t = 0;
+    string who = $sformatf("%s, macro %0d", what, id);
+    if (trace) begin
+      $display("%s: %0d operations, %0d expected, test held from cycle %0d", who, size, expected, mbist_hold_cycle);
+      for (int i = 0; i < size; i++) begin
+        if (i < 6 || i >= size - 4) begin
+          $display("  %0d: %s %0d %h at %0d ps", i, stream[i].write ? "write" : "read",
+                   stream[i].address, stream[i].data,
+                   stream[i].t);
+        end
+      end
+    end
+    for (int pass = 0; pass < passes; pass++) begin
+      bit checkerboard = algorithm == 2'd2 || pass == 8;
+      int elements = checkerboard ? 4 : 6;
+      for (int element = 0; element < elements; element++) begin
+        int order, count;
+        bit [1:0] ops[2];
+        bit seen[256];
+        longint first_slot = slot;
+        mbist_element(checkerboard, element, order, count, ops);
+        foreach (seen[a]) begin
+          seen[a] = 1'b0;
+        end
+        for (int step = 0; step < 256; step++) begin
+          int address = order == ORDER_DOWN ? 255 - step : step;
+          if (address >= depth) begin
+            slot += count;
+            continue;
+          end
+          for (int o = 0; o < count; o++) begin
+            linosa_rmp_tb_pkg::access_t item;
+            logic [127:0] word;
+            if (n >= size) begin
+              fail($sformatf("%s: the operation stream ends after %0d operations", who, n));
+              return;
+            end
+            item = stream[n];
+            if (order == ORDER_ANY) begin
+              address = item.address;
+              if (address < 0 || address >= depth || seen[address]) begin
+                fail($sformatf("%s: operation %0d at address %0d, visited twice or out of range", who, n, address));
+                return;
+              end
+              seen[address] = 1'b1;
+            end
+            word = mbist_word(width, checkerboard, pass, address, ops[o][0]);
+            if (item.write != ops[o][1] || item.address != address || item.data !== word) begin
+              fail($sformatf("%s: operation %0d is %s %0d data %h, expected %s %0d data %h (pass %0d element %0d)",
+                             who, n, item.write ? "write" : "read", item.address, item.data,
+                             ops[o][1] ? "write" : "read", address, word, pass, element));
+              return;
+            end
+            if (order != ORDER_ANY) begin
+              if (t0 < 0) begin
+                t0 = item.t - slot * period_ps;
+              end else if (item.t != t0 + slot * period_ps) begin
+                fail($sformatf("%s: operation %0d came at %0d ps, one operation per cycle puts it at %0d ps",
+                               who, n, item.t, t0 + slot * period_ps));
+                return;
+              end
+            end else if (t0 >= 0 && (item.t < t0 + first_slot * period_ps ||
+                                      item.t >= t0 + (first_slot + 256 * count) * period_ps)) begin
+              fail($sformatf("%s: operation %0d of an element in any order came outside its cycles", who, n));
+              return;
+            end
+            last_t = item.t;
+            n++;
+            slot++;
+          end
+        end
+      end
+    end
+
+    // tag sweep, one word per cycle after the drain
+    if (is_tag(id)) begin
+      for (int address = 0; address < 256; address++) begin
+        linosa_rmp_tb_pkg::access_t item;
+        if (n >= size) begin
+          fail($sformatf("%s: the tag sweep ends at word %0d", who, address));
+          return;
+        end
+        item = stream[n];
+        if (!item.write || item.address != address || item.data !== 128'd0) begin
+          fail($sformatf("%s: sweep operation %0d is %s %0d data %h, expected a write of 0 to %0d", who, address,
+                         item.write ? "write" : "read", item.address, item.data, address));
+          return;
+        end
+        if (address == 0 && item.t != last_t + drain_gap * period_ps) begin
+          fail($sformatf("%s: the tag sweep began %0d ps after the last test operation, expected %0d cycles", who,
+                         item.t - last_t, drain_gap));
+        end else if (address > 0 && item.t != last_t + period_ps) begin
+          fail($sformatf("%s: sweep word %0d came %0d ps after the one before", who, address, item.t - last_t));
+          return;
+        end
+        last_t = item.t;
+        n++;
+      end
+    end
+    if (n != size) begin
+      fail($sformatf("%s: %0d operations after the end of the test", who, size - n));
+    end
+  endfunction
+
+  // counts of every macro, and the same signature for every macro of a kind
+  function automatic void mbist_check_counts(string what, logic [1:0] algorithm, bit streams);
+    int per_address = algorithm == 2'd2 ? 2 : algorithm == 2'd1 ? 40 : 42;
+    for (int id = 0; id < linosa_rmp_tb_pkg::MACROS; id++) begin
+      longint reads = longint'(per_address * macro_depth(id));
+      longint writes = reads + (is_tag(id) ? 256 : 0);
+      int model = is_tag(id) ? 5 : id < linosa_rmp_tb_pkg::PAYLOAD_MACRO ? 18 : id;
+      if (!linosa_rmp_tb_pkg::registered[id]) begin
+        fail($sformatf("%s: no macro model took fail bit %0d", what, id));
+        continue;
+      end
+      if (linosa_rmp_tb_pkg::reads[id] != reads || linosa_rmp_tb_pkg::writes[id] != writes) begin
+        fail($sformatf("%s: macro %0d saw %0d reads and %0d writes, expected %0d and %0d", what, id,
+                       linosa_rmp_tb_pkg::reads[id], linosa_rmp_tb_pkg::writes[id], reads, writes));
+      end
+      if (streams && linosa_rmp_tb_pkg::signature[id] != linosa_rmp_tb_pkg::signature[model]) begin
+        fail($sformatf("%s: macro %0d saw another operation stream than macro %0d", what, id, model));
+      end
+    end
+    if (streams) begin
+      foreach (MBIST_TRACED[i]) begin
+        mbist_check_trace(what, MBIST_TRACED[i], algorithm, MBIST_DRAIN_GAP);
+      end
+    end
+  endfunction
+
+  // Accesses that the functional logic still makes at the edge where the readies fall come ahead of the
+  // test, so the record starts after that edge.
+  function automatic void mbist_record_start();
+    linosa_rmp_tb_pkg::clear_record();
+    linosa_rmp_tb_pkg::trace_mask = '0;
+    foreach (MBIST_TRACED[i]) begin
+      linosa_rmp_tb_pkg::trace_mask[MBIST_TRACED[i]] = 1'b1;
+    end
+    linosa_rmp_tb_pkg::recording = 1'b1;
+  endfunction
+
+  // a quiet test of one algorithm with its whole operation stream checked
+  task automatic mbist_sequence_run(logic [1:0] algorithm);
+    logic [63:0] out;
+    longint cycles;
+    string what = $sformatf("algorithm %0d", algorithm);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(3, 64'h0, out);
+    mbist_start({algorithm, 1'b1});
+    mbist_finish(what, cycles);
+    $display("%s took %0d cycles", what, cycles);
+  endtask
+
+  // stuck-at cells in the macros of a mask, found by the checkerboard alone
+  task automatic mbist_fault_run(logic [21:0] mask);
+    logic [63:0] out;
+    longint cycles;
+    string what = $sformatf("stuck-at cells in macros %h", mask);
+    for (int id = 0; id < linosa_rmp_tb_pkg::MACROS; id++) begin
+      linosa_rmp_tb_pkg::fault_address[id] = (29 * id + 7 + rnd(64)) % macro_depth(id);
+      linosa_rmp_tb_pkg::fault_bit[id] = (37 * id + 5 + rnd(64)) % macro_width(id);
+      linosa_rmp_tb_pkg::fault_value[id] = rnd(2);
+    end
+    linosa_rmp_tb_pkg::fault_mask = mask;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(3, 64'h0, out);
+    mbist_start(3'b101);
+    mbist_finish(what, cycles, mask);
+    linosa_rmp_tb_pkg::fault_mask = '0;
   endtask
 
   task automatic test_mbist();
     logic [22:0] status;
     logic [63:0] out;
     longint cycles;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 200000;
 
     tap_check_idcode();
     tap_instruction(IR_IDCODE);
@@ -375,6 +611,25 @@
     if (status !== 23'h000001) begin
       fail($sformatf("MBIST_STATUS reads %h after rst_n, the copy should survive", status));
     end
+    gen_enable = 1'b1;
+    wait_cycles(500);
+    quiesce_and_audit(1'b0);
+
+    // March C- alone and the full test, without traffic
+    gen_enable = 1'b0;
+    mbist_sequence_run(2'd1);
+    mbist_sequence_run(2'd3);
+
+    // One stuck-at cell in a tag, a bitmap and each two-port macro, then in every macro. No traffic runs
+    // between these tests, since an update would copy the bad bit into the table.
+    mbist_fault_run(22'(1) << (5 * rnd(4)));
+    mbist_fault_run(22'(1) << (5 * rnd(4) + 1 + rnd(4)));
+    mbist_fault_run(22'(1) << linosa_rmp_tb_pkg::PAYLOAD_MACRO);
+    mbist_fault_run(22'(1) << linosa_rmp_tb_pkg::BACKLOG_MACRO);
+    mbist_fault_run(22'h15_5555);
+    mbist_fault_run(22'h2A_AAAA);
+
+    // traffic on the macros as the last test left them
     gen_enable = 1'b1;
     wait_cycles(500);
     quiesce_and_audit(1'b0);
@@ -534,6 +789,104 @@
     quiesce_and_audit(1'b0);
     test_stale_issue_slot();
     test_direct_path_race();
+    test_reuse_at_cancel();
+  endtask
+
+  // A txn_id reused in the cycle of its cancel outcome, and in each of the cycles after, while the cancel
+  // is owed or held on erc. The read has either transferred already or waits in the erd register. The
+  // compare is one per entry, so the cycle of the outcome is then tried in every entry.
+  task automatic test_reuse_at_cancel();
+    for (int round = 0; round < 12; round++) begin
+      int offset = round % 6;
+      bit transferred = round < 6;
+      int k, r;
+      int guard = 0;
+      hold_erc_ready(1'b0);
+      hold_erd_ready(transferred);
+      send_lookup(fresh_line(rnd(4)), directed_txn());
+      k = last_lookup();
+      wait_lookup_response(k);
+      if (lk[k].state != DEC_ISSUED) begin
+        fail($sformatf("directed lookup did not issue, %s", lk_name(k)));
+        continue;
+      end
+      while (!lk[k].erd_seen || (transferred && lk[k].erd_accept < 0)) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 100) begin
+          fail($sformatf("the early read never showed, %s", lk_name(k)));
+          break;
+        end
+      end
+      wait_cycles(2);
+      fork
+        send_outcome(SNP_CANCEL, lk[k].entry);
+        begin
+          wait_cycles(offset);
+          send_lookup(fresh_line(rnd(4)), lk[k].txn);
+        end
+      join
+      r = last_lookup();
+      wait_lookup_response(r);
+      if (lk[r].state == DEC_ISSUED) begin
+        fail($sformatf("a txn_id reused %0d cycles after its cancel outcome issued while the cancel was held, %s",
+                       offset, lk_name(r)));
+        send_outcome(SNP_MERGE, lk[r].entry);
+      end
+      txn_live[lk[r].txn] = 1'b0;
+      wait_cycles(rnd(4));
+      free_erd_ready();
+      free_erc_ready();
+      wait_entries_free(400);
+    end
+
+    // the same in the cycle of the outcome for every entry, with the entries below it live
+    for (int target = 0; target < DEPTH; target++) begin
+      int ids[$];
+      int k, r;
+      int guard = 0;
+      hold_erc_ready(1'b0);
+      hold_erd_ready(1'b1);
+      for (int i = 0; i <= target; i++) begin
+        send_lookup(fresh_line(rnd(4)), directed_txn());
+        ids.push_back(last_lookup());
+      end
+      foreach (ids[i]) begin
+        wait_lookup_response(ids[i]);
+      end
+      k = ids[target];
+      if (lk[k].state != DEC_ISSUED || lk[k].entry != target) begin
+        fail($sformatf("directed lookup did not take entry %0d, %s", target, lk_name(k)));
+      end
+      while (lk[k].state == DEC_ISSUED && lk[k].erd_accept < 0) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 200) begin
+          fail($sformatf("the early read never transferred, %s", lk_name(k)));
+          break;
+        end
+      end
+      wait_cycles(2);
+      fork
+        send_outcome(SNP_CANCEL, lk[k].entry);
+        send_lookup(fresh_line(rnd(4)), lk[k].txn);
+      join
+      r = last_lookup();
+      wait_lookup_response(r);
+      if (lk[r].state == DEC_ISSUED) begin
+        fail($sformatf("a txn_id reused with the cancel outcome of entry %0d issued while the cancel was held, %s",
+                       lk[k].entry, lk_name(r)));
+        send_outcome(SNP_MERGE, lk[r].entry);
+      end
+      txn_live[lk[r].txn] = 1'b0;
+      free_erc_ready();
+      for (int i = 0; i < target; i++) begin
+        send_outcome(SNP_MERGE, lk[ids[i]].entry);
+      end
+      free_erd_ready();
+      wait_entries_free(400);
+    end
+    quiesce_and_audit(1'b0);
   endtask
 
   // a queued read dropped by its cancel, and its entry taken again and again while erd is stalled
@@ -615,6 +968,40 @@
       wait_entries_free(400);
     end
     quiesce_and_audit(1'b0);
+  endtask
+
+  // The last fill of a burst that ran a bank out of credits, looked up once every notice has had time to
+  // reach the table. Its region must be found and its line predicted cached, and a later early read of the
+  // bank takes the uncontended six cycles.
+  task automatic test_burst_tail();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [45:0] tail = claimed_line(bank);
+      int k;
+      for (int i = 0; i < 40; i++) begin
+        ntc_q.push_back({NTC_FILL, claimed_line(bank)});
+      end
+      ntc_q.push_back({NTC_FILL, tail});
+      wait_ingress_idle();
+      wait_cycles(NOTICE_REFLECT + 20);
+      send_lookup(tail, directed_txn());
+      k = last_lookup();
+      wait_lookup_response(k);
+      if (lk[k].miss || !lk[k].hit) begin
+        fail($sformatf("the last fill of a burst to bank %0d gave miss=%0d hit=%0d %0d cycles later, %s", bank,
+                       lk[k].miss, lk[k].hit, NOTICE_REFLECT, lk_name(k)));
+      end
+
+      // the backlog is empty by now, so an early read of this bank meets no contention
+      send_lookup(fresh_line(bank), directed_txn());
+      k = last_lookup();
+      wait_lookup_response(k);
+      wait_cycles(10);
+      if (lk[k].state != DEC_ISSUED || !lk[k].erd_seen || lk[k].erd_visible - lk[k].t != 6) begin
+        fail($sformatf("after a burst of notices the early read of bank %0d came %0d edges after its request, %s",
+                       bank, lk[k].erd_seen ? lk[k].erd_visible - lk[k].t : -1, lk_name(k)));
+      end
+      quiesce_and_audit(1'b0);
+    end
   endtask
 
   // notice credits on one bank
@@ -804,6 +1191,7 @@
     end
     auto_outcomes = 1'b1;
     quiesce_and_audit(1'b0);
+    test_burst_tail();
   endtask
 
   // seeded random mixes
