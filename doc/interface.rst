@@ -239,9 +239,10 @@ when all of the following hold:
 - a tracker entry is free.
 
 The lookup then takes the lowest-numbered free entry. Otherwise no early read is issued, and the response gives
-``reason`` 1 (busy, for the first three) or 2 (full), busy when both apply. A full tracker never stalls requests. The tracker has
-``TRACKER_DEPTH`` entries. An entry that frees, or a line or ``txn_id`` that stops being busy, within the four cycles
-before the request reaches the tracker may or may not be seen as such by that request.
+``reason`` 1 (busy, for the first three) or 2 (full), busy when both apply. A full tracker never stalls requests.
+The tracker has ``TRACKER_DEPTH`` entries, 35 in this design. An entry that frees, or a line or ``txn_id`` that
+stops being busy, within the four cycles before the request reaches the tracker may or may not be seen as such by
+that request.
 
 An early read is ``erd_data = {class[1:0], txn_id[15:0], line[45:0]}``, where ``class`` is ``CTRL.erd_class`` as it
 was when the request was accepted. Early reads leave in allocation order. Without contention the early read of a
@@ -355,9 +356,10 @@ Ordering summary
    * - two lookups to one line in consecutive cycles, both predicted misses
      - the first allocates, the second answers busy
    * - lookup and notice to one line
-     - see `Prediction`_: notices in acceptance order, free within the window stated there
+     - see `Prediction`_: notices to a line in acceptance order, free within the window stated there
    * - outcome and the early-read handshake of its entry
-     - by the entry's state in the cycle the outcome is taken; a cancel in the transfer cycle of the read gives one cancel
+     - by the entry's state in the cycle the outcome is taken; a cancel in the transfer cycle of the read gives one
+       cancel
    * - lookup and a cancel for the same ``txn_id`` still owed or queued
      - lookup answers busy and issues no early read
    * - lookup with a full tracker

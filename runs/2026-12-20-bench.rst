@@ -44,3 +44,28 @@ logic, against bars of 85% and 70%, in 1,026 s.
      - no run reused a ``txn_id`` in the cycle of its outcome
    * - ``rmp_backlog`` spare-register flag stuck at 1
      - a repeated notice is not visible at the ports in these runs
+
+The bench then gained fault injection and access records in the project's own macro models (driven through a
+package of the bench), the MBIST stream and fail-map cases and the same-cycle ``txn_id`` reuse case. With
+``TRACKER_DEPTH`` at 35 the default draw caught 29 of 30 and 19 of 20, and the draw of ``--seed 2`` caught 27 of 30
+and 17 of 20. The bench's twelve runs now take 11.3 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - status
+   * - ``rmp_backlog`` spare-register flag stuck at 1 (default draw)
+     - a notice is sent again straight after itself; repeats keep per-line order and change no bitmap bit,
+       not-recently-filled bit or victim, so no port result differs; the RTL's ``head_room`` assertion catches it,
+       but assertions are left out of mutant runs
+   * - ``rmp_mbist`` element compare constant (default draw)
+     - equivalent: element 0 always writes, so the operation sequence is unchanged; the proof timed out
+   * - second draw: ``rmp_bank_engine`` way register of bank 3, ``rmp_bank_pub`` claim bit 11 of bank 3
+     - not answered yet; each needs a directed same-set case in that bank
+   * - second draw: a clock gate's clock inverted
+     - not answered; zero-delay simulation shows no difference
+   * - second draw: reset released one cycle early
+     - not answered; the interface gives the readies' rise only as within 270 cycles
+   * - second draw: payload collar in its first cycles after power-up; a constant held at 0
+     - not answered; the second changes nothing
