@@ -24,6 +24,8 @@ so. Timing figures rest on typical-only SRAM views and on placed, unrouted datab
 | notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` |
 | MBIST through the TAP | 25,000 cycles | 21,910 | bench `+test=mbist` |
+| mutants caught, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20) | runs/2026-12-20-bench.rst |
+| RTL coverage, lines / branches | 90% / 90% | 99.1% / 95.5% | runs/2026-12-20-bench.rst |
 | cells, all levels | about 105,000 | 105,310 at first synthesis | runs/2026-12-20-cell-count.rst |
 | `rmp_bank` cells | 44,000 ceiling | 19,985 | runs/2026-12-20-cell-count.rst |
 | `linosa_rmp` own cells | 34,000 ceiling | 25,370 | runs/2026-12-20-cell-count.rst |
@@ -49,8 +51,11 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model` | the Murphi models of the early-read protocol and the bank pipeline (rumur, outside CI) |
-| `make bank-place`, `make bank-timing`, `make bank-views` | the partition through placement, its timing by mode and corner, its LEF and Liberty |
-| `make bank-check-placed`, `make bank-check-floorplan`, `make bank-early` | the placed-design gate, the floorplan and scan targets, `signoff --early` |
+| `make bank-place`, `make bank-timing` | the partition through placement, and its timing by mode and corner |
+| `make bank-views` | the partition's LEF and Liberty, one corner a session |
+| `make bank-check-placed` | legal cells and macros, every supply pin on a net, supply nets in one piece |
+| `make bank-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers, scan flops |
+| `make bank-early` | `signoff run --early` on the placed bank |
 | `make top-synth`, `make top-place`, `make top-timing`, `make top-early` | the same for the top |
 
 ## Tools
