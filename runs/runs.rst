@@ -3,7 +3,7 @@ Runs
 
 Each row is a flow run that decided something. Timing is setup at SS and hold at FF in the func mode, from the
 flow's per-mode reports (``make bank-timing``, ``make top-timing``), with ideal clocks before the clock tree.
-Overflow and DRC count are those of global and detailed routing, which no run has reached yet. Area is the die.
+Overflow and DRC count are those of global and detailed routing; no run has reached detailed routing yet. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,16 @@ Overflow and DRC count are those of global and detailed routing, which no run ha
      - not routed
      - 306.5 x 265.1
      - 2026-12-20-top-place-2.rst
+   * - bank-cts-trial
+     - ``rmp_bank``
+     - clock tree and global route, stock settings
+     - -237.7
+     - -1,491
+     - not read
+     - 0
+     - not routed
+     - 124.85 x 114.48
+     - 2026-12-20-bank-cts-trial.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``) are drawn from the placed databases by
 scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
