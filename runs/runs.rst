@@ -58,6 +58,16 @@ Overflow and DRC count are those of global and detailed routing; no run has reac
      - not routed
      - 124.85 x 114.48
      - 2026-12-20-bank-cts-trial.rst
+   * - bank-cts-2
+     - ``rmp_bank``
+     - clock tree, SDC read again, global route
+     - +11.8
+     - 0
+     - repaired, 20 ps margin
+     - 0
+     - not routed
+     - 124.85 x 114.48
+     - 2026-12-20-bank-cts-2.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``) are drawn from the placed databases by
 scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,

@@ -60,6 +60,12 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
+# clock tree
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/post_cts.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
