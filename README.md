@@ -10,8 +10,9 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after placement](runs/linosa_rmp-placed.png)
 
-The design is not signed off. Both levels are placed with their constraints; clock trees, routing, GDS and the full
-sign-off run are the next work.
+The design is not signed off. Both levels are placed with their constraints, and the bank's clock tree has reached
+global route in a trial (runs/2026-12-20-bank-cts-2.rst); the top's clock tree, routing, GDS and the whole sign-off
+run are the next work.
 
 ## Targets and measured results
 
