@@ -339,8 +339,10 @@ Reset
 
 ``rst_n`` asserts asynchronously. Every ``ready`` and every egress ``valid`` falls at once, so no transfer completes at
 any edge while ``rst_n`` is low, including the first edge after it falls. After ``rst_n`` rises, each bank clears the
-valid bits of its 256 tag words, and ``req_ready``, ``ntc_ready`` and ``snp_ready`` rise when that is done, within 270
-cycles. Outstanding early reads, cancels, notices and responses are discarded. A transfer offered in the first cycle
+valid bits of its 256 tag words, and ``req_ready``, ``ntc_ready`` and ``snp_ready`` rise when that is done, at the
+261st rising edge of ``clk`` after the one that samples ``rst_n`` high (two synchronizer stages, the functional reset
+register, the bank's input register, 256 sweep writes and the ready register), so within the 270 cycles that
+integration allows. Outstanding early reads, cancels, notices and responses are discarded. A transfer offered in the first cycle
 in which ``ready`` is high is accepted.
 
 ``trst_n`` resets the TAP alone and does not touch functional traffic or a running MBIST test.

@@ -181,8 +181,7 @@ module rmp_bank_engine
       logic [NUM_WAYS-1:0] keep;
       keep = old_nrf;
       keep[t] = 1'b0;
-      nrf_case[t] = old_valid;
-      nrf_case[t][t] = 1'b0;
+      nrf_case[t] = old_valid & ~(NUM_WAYS'(1) << t);
       if (keep != '0) begin
         nrf_case[t] = keep;
       end

@@ -426,7 +426,9 @@ module rmp_tracker
   end
 
   always_ff @(posedge clk) begin
-    queue_entry <= queue_entry_next;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_entry[i] <= queue_entry_next[i];
+    end
     queue_match <= queue_match_next & queue_valid_next;
   end
 
@@ -553,7 +555,9 @@ module rmp_tracker
   // the entry at the issue pointer is fetched a cycle ahead, with a bypass of this cycle's writes
   assign cancel_issue_next = wrap_add(cancel_issue, {1'b0, erc_push});
 
-  assign retire_index = cancel_at(cancel_retire);
+  always_comb begin
+    retire_index = cancel_at(cancel_retire);
+  end
 
   always_comb begin
     issue_index_next = cancel_at(cancel_issue_next);

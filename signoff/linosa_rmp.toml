@@ -2,10 +2,20 @@ include = "signoff/linosa_rmp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed bank's views; the flow's early checks read the placed ones
+[vars]
+bank_views = "build/flow/rmp_bank/views"
+
 [files]
 synth = "build/flow/linosa_rmp/results/asap7/linosa_rmp/base/1_2_yosys.v"
 odb = "build/flow/linosa_rmp/results/asap7/linosa_rmp/base/6_final.odb"
 gds = "build/flow/linosa_rmp/results/asap7/linosa_rmp/base/6_final.gds"
+
+# no input leads the MBIST controller out of its six encoded states
+[[coverage.exclude]]
+module = "rmp_mbist"
+text = ["default: begin"]
+reason = "the state register holds only the six encoded states, so no input reaches the default arm"
 
 [[mode]]
 name = "func"
@@ -37,7 +47,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rmp_bank"
-lef = "build/flow/rmp_bank/views/rmp_bank.lef"
+lef = "$bank_views/rmp_bank.lef"
 gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
-lib = { slow = "build/flow/rmp_bank/views/rmp_bank_slow.lib", fast = "build/flow/rmp_bank/views/rmp_bank_fast.lib", typical = "build/flow/rmp_bank/views/rmp_bank_typical.lib" }
+lib = { slow = "$bank_views/rmp_bank_slow.lib", fast = "$bank_views/rmp_bank_fast.lib", typical = "$bank_views/rmp_bank_typical.lib" }
 report = "build/signoff/rmp_bank/report.json"

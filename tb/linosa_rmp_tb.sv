@@ -43,6 +43,9 @@ module linosa_rmp_tb;
   localparam int FATE_TIMEOUT = 64;
   localparam int MBIST_LIMIT = 25000;
   localparam int READY_RISE_LIMIT = 270;
+  // Edges from the release of rst_n to the readies: the two synchronizer flops, the functional reset
+  // register, the bank's input register, 256 sweep writes and the ready flop.
+  localparam int READY_RISE_CYCLES = 261;
   localparam int MBIST_TRACED[4] = '{5, 18, 20, 21};
   // Cycles from the last test operation to the first tag sweep write. The specification gives no number
   // for the drain, so this is the controller's three drain cycles, its release and the bank boundary.

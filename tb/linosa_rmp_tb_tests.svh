@@ -15,6 +15,9 @@
     wait_readies_high(READY_RISE_LIMIT + 2, "after rst_n");
     if (cycle - released > READY_RISE_LIMIT) begin
       fail($sformatf("readies rose %0d cycles after rst_n, the limit is %0d", cycle - released, READY_RISE_LIMIT));
+    end else if (cycle - released != READY_RISE_CYCLES) begin
+      fail($sformatf("readies rose %0d cycles after rst_n, the reset path and tag sweep take %0d", cycle - released,
+                     READY_RISE_CYCLES));
     end
   endtask
 
@@ -1004,6 +1007,144 @@
     end
   endtask
 
+  // a new region in a given set of a bank
+  function automatic logic [45:0] line_in_set(int bank, int set_index);
+    region_use[bank][set_index]++;
+    return {30'h3000_0000 | 30'(rnd(1 << 24)), 8'(set_index), 2'(bank), 6'(rnd(64))};
+  endfunction
+
+  function automatic int empty_set(int bank);
+    int set_index = rnd(256);
+    while (region_use[bank][set_index] != 0) begin
+      set_index = (set_index + 1) % 256;
+    end
+    return set_index;
+  endfunction
+
+  task automatic push_lookups(logic [45:0] line, int count);
+    repeat (count) begin
+      req_q.push_back(make_request(OP_LOOKUP, new_txn(), line));
+    end
+  endtask
+
+  task automatic wait_requests(longint count);
+    while (req_accepted < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Lookups to a bank in every cycle keep its update engine off the port, and a lookup to another bank
+  // between two of them gives the engine exactly one port cycle. An update with a write takes two such
+  // cycles, so the buffer can be drained by a counted number of entries.
+  task automatic pub_age_order(int bank, logic [45:0] anchor, logic [45:0] elsewhere);
+    longint start = req_accepted;
+    push_lookups(anchor, 60);
+    wait_requests(start + 10);
+    repeat (15) begin
+      ntc_q.push_back({NTC_FILL, claimed_line(bank)});
+    end
+    repeat (24) begin
+      push_lookups(elsewhere, 1);
+      push_lookups(anchor, 1);
+    end
+    push_lookups(anchor, 60);
+    wait_requests(start + 60 + 48 + 10);
+    repeat (12) begin
+      ntc_q.push_back({NTC_FILL, claimed_line(bank)});
+    end
+    wait_requests(start + 60 + 48 + 30);
+    ntc_q.push_back({NTC_FILL, claimed_line(bank)});
+    wait_ingress_idle();
+    wait_cycles(100);
+  endtask
+
+  // Two notices in consecutive cycles put the second update in the engine's second slot while the first
+  // is checked. The second goes to way 3 of a full set: as the region that fills it, then as a hit.
+  task automatic second_slot_way(input int bank, output logic [39:0] full_region);
+    int full_set = empty_set(bank);
+    logic [45:0] line;
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      line = line_in_set(bank, full_set);
+      if (way < NUM_WAYS - 1) begin
+        ntc_q.push_back({NTC_FILL, line});
+        wait_ingress_idle();
+        wait_cycles(20);
+      end
+    end
+    full_region = line[45:6];
+    for (int round = 0; round < 4; round++) begin
+      ntc_q.push_back({NTC_FILL, claimed_line(bank)});
+      if (round < 3) begin
+        line[5:0] = 6'(rnd(64));
+        ntc_q.push_back({NTC_FILL, line});
+      end else begin
+        ntc_q.push_back({NTC_EVICT, line});
+      end
+      wait_ingress_idle();
+      wait_cycles(20);
+    end
+  endtask
+
+  // buffer entries in a constructed age order and updates in the engine's second slot, then every line looked up
+  task automatic test_update_order();
+    logic [45:0] anchors[4];
+    logic [39:0] full_regions[4];
+    noticed_lines.delete();
+    record_notices = 1'b1;
+    force_readies(1'b1, 1'b1, 1'b1);
+    for (int bank = 0; bank < 4; bank++) begin
+      anchors[bank] = claimed_line(bank);
+      ntc_q.push_back({NTC_FILL, anchors[bank]});
+    end
+    wait_ingress_idle();
+    wait_cycles(NOTICE_REFLECT + 20);
+    for (int bank = 0; bank < 4; bank++) begin
+      pub_age_order(bank, anchors[bank], anchors[(bank + 1) % 4]);
+      second_slot_way(bank, full_regions[bank]);
+    end
+    record_notices = 1'b0;
+    quiesce_and_audit(1'b1);
+
+    settled_lookups = 1'b1;
+    begin
+      bit looked_up[logic [45:0]];
+      foreach (noticed_lines[j]) begin
+        if (!looked_up.exists(noticed_lines[j])) begin
+          looked_up[noticed_lines[j]] = 1'b1;
+          req_q.push_back(make_request(OP_LOOKUP, new_txn(), noticed_lines[j]));
+        end
+      end
+    end
+    foreach (full_regions[bank]) begin
+      for (int index = 0; index < 64; index++) begin
+        req_q.push_back(make_request(OP_LOOKUP, new_txn(), {full_regions[bank], 6'(index)}));
+      end
+    end
+    wait_ingress_idle();
+    wait_responses();
+    settled_lookups = 1'b0;
+    quiesce_and_audit(1'b0);
+  endtask
+
+  // The backlog has waited for credits many times by now, and must still take one notice in every cycle.
+  task automatic notice_rate_after_stalls();
+    longint notices_before, start, rate;
+    build_regions(256, 4'hF, 256);
+    set_traffic(100, 100, 0);
+    gen_enable = 1'b1;
+    wait_cycles(300);
+    notices_before = ntc_accepted;
+    start = cycle;
+    wait_cycles(1500);
+    rate = (ntc_accepted - notices_before) * 1000 / (cycle - start);
+    $display("notices after the credit stalls: %0d per 1000 cycles", rate);
+    if (rate < 990) begin
+      fail($sformatf("after credit stalls the backlog took %0d notices per 1000 cycles", rate));
+    end
+    gen_enable = 1'b0;
+    quiesce_and_audit(1'b0);
+  endtask
+
   // notice credits on one bank
   task automatic test_credits();
     longint low_run, worst_low, saw_low;
@@ -1192,6 +1333,8 @@
     auto_outcomes = 1'b1;
     quiesce_and_audit(1'b0);
     test_burst_tail();
+    test_update_order();
+    notice_rate_after_stalls();
   endtask
 
   // seeded random mixes
