@@ -3,7 +3,7 @@ export PROJECT_ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all test bench ci ci-function ci-flow model clean
+.PHONY: all test bench fourstate ci ci-function ci-flow model clean
 
 all: test
 
@@ -11,6 +11,10 @@ all: test
 test bench:
 	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_bank
+
+# four-state simulation of the top after reset (Icarus)
+fourstate:
+	python3 scripts/fourstate_sim.py --out $(BUILD)/fourstate
 
 # continuous integration: the function checks beside the flow through placement. The flow's stages must run in
 # order, so the two halves run as separate makes with no shared job server.
@@ -28,9 +32,9 @@ ci-function:
 ci-flow:
 	$(MAKE) bank-place
 	$(MAKE) bank-check-placed bank-check-floorplan bank-early
-	$(MAKE) bank-views
-	$(MAKE) top-synth
-	$(MAKE) top-early-synth
+	$(MAKE) bank-views-placed
+	$(MAKE) top-synth BANK_VIEWS=$(CURDIR)/$(BUILD)/flow/rmp_bank/views/placed
+	$(MAKE) top-early-synth BANK_VIEWS=$(CURDIR)/$(BUILD)/flow/rmp_bank/views/placed
 
 include model/model.mk
 include flow/flow.mk

@@ -1,0 +1,20 @@
+// The kit's own model exists for the R cell only and needs its timing checks to run, so the four-state
+// simulation uses this one.
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
