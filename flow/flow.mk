@@ -13,7 +13,8 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
   WORK_HOME=$(BANK_WORK) NUM_CORES=6 DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-views bank-timing bank-check-floorplan bank-check-placed bank-early FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-views-placed bank-timing \
+  bank-check-floorplan bank-check-placed bank-early FORCE
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -39,7 +40,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/2_2_floorplan_macro.odb $(BANK_
 	$(BANK_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # placement, then repair against the placed wires
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_ROOT)/flow/common/scan_stitch.tcl
 	$(BANK_ORFS) do-place
 
 $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
@@ -47,6 +48,22 @@ $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 
 $(BANK_PLACED): $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_ROOT)/flow/common/supply_connect.tcl
 	IN_DB=$< OUT_DB=$@ openroad -exit -no_splash -threads 6 $(BANK_ROOT)/flow/common/supply_connect.tcl
+
+# clock tree, with the SRAM clock pins hung on the register leaves and the budgets read again
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_ROOT)/flow/common/pre_cts.tcl $(BANK_ROOT)/flow/common/post_cts.tcl
+	$(BANK_ORFS) do-cts
+
+# global and detailed routing, antenna repair and filler cells
+bank-route: $(BANK_RESULTS)/5_route.odb
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/4_cts.odb
+	$(BANK_ORFS) do-route
+
+# final database, extraction, netlist and GDS
+bank-final: $(BANK_RESULTS)/6_final.gds
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
 
 # legal cells and macros, every supply pin on a net, each supply net in one piece
 bank-check-placed: $(BANK_PLACED)
@@ -62,13 +79,21 @@ bank-timing: $(BANK_PLACED)
 	  grep -E "^mode|^worst|^tns" $(BANK_WORK)/logs/asap7/rmp_bank/base/timing_$${mode}_$$corner.log; \
 	done; done
 
-# timing views for the top, one corner a session
+# Timing views for the top, one corner a session, so that each keeps its own clock-to-output. The routed views
+# carry the tree's insertion delay, which the top's tree allows for. The placed views let the top start early.
 bank-views: $(BANK_VIEWS)/rmp_bank_slow.lib $(BANK_VIEWS)/rmp_bank_fast.lib $(BANK_VIEWS)/rmp_bank_typical.lib
+bank-views-placed: $(BANK_VIEWS)/placed/rmp_bank_slow.lib $(BANK_VIEWS)/placed/rmp_bank_fast.lib \
+  $(BANK_VIEWS)/placed/rmp_bank_typical.lib
 
-$(BANK_VIEWS)/rmp_bank_%.lib: $(BANK_PLACED) $(BANK_ROOT)/flow/bank/views.tcl
+$(BANK_VIEWS)/rmp_bank_%.lib: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/bank/views.tcl
 	mkdir -p $(BANK_VIEWS)
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/views.tcl CORNERS=$* BANK_DATABASE=$(BANK_RESULTS)/6_final.odb \
+	  BANK_SPEF=$(BANK_RESULTS)/6_final.spef BANK_VIEWS=$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$*
+
+$(BANK_VIEWS)/placed/rmp_bank_%.lib: $(BANK_PLACED) $(BANK_ROOT)/flow/bank/views.tcl
+	mkdir -p $(BANK_VIEWS)/placed
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/views.tcl CORNERS=$* BANK_DATABASE=$(BANK_PLACED) \
-	  BANK_VIEWS=$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$*
+	  BANK_VIEWS=$(BANK_VIEWS)/placed RUN_LOG_NAME_STEM=views_placed_$*
 
 bank-check-floorplan: $(BANK_PLACED)
 	$(BANK_OPENROAD_PYTHON) $(BANK_ROOT)/scripts/check_floorplan.py $(BANK_PLACED)

@@ -3,13 +3,14 @@ TOP_ROOT := $(abspath $(dir $(TOP_MK))/..)
 TOP_WORK ?= $(TOP_ROOT)/build/flow/linosa_rmp
 TOP_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/linosa_rmp/base
+BANK_VIEWS ?= $(TOP_ROOT)/build/flow/rmp_bank/views
 
 # DFFHQx4 has no scan twin; the platform resets DONT_USE_CELLS unless it comes from the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-timing top-early top-early-synth
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -27,6 +28,16 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place place_repair_timing
 
+# clock tree with the register files hung on the register trunk, routing, and the final layout with the banks merged
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
 # setup and hold in each mode at both corners
 top-timing:
 	mkdir -p $(TOP_WORK)/timing
@@ -38,7 +49,7 @@ top-timing:
 	done; done
 
 top-early:
-	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out $(TOP_WORK)/signoff_early
+	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml -D bank_views=$(BANK_VIEWS) --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out $(TOP_WORK)/signoff_early
 
 top-early-synth:
-	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/signoff_early_synth
+	cd $(TOP_ROOT) && signoff run signoff/linosa_rmp.toml -D bank_views=$(BANK_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/signoff_early_synth

@@ -56,15 +56,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# scan chains stitched in placement order once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
 # repair margins, in ps like the rest of the kit's timing
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
 # clock tree
-export PRE_CTS_TCL = $(BANK_FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/pre_cts.tcl
+export SRAM_CLOCK_PINS = fakeram_*/clk
 export SKIP_CTS_REPAIR_TIMING = 1
-export BANK_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(BANK_FLOW_DIR)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(BANK_ROOT)/flow/common/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

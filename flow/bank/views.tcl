@@ -8,7 +8,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # driving cell here would be counted into every arc.
 set corner $::env(CORNERS)
 create_clock -name clk -period 1000 [get_ports clk]
-estimate_parasitics -placement
+if {[info exists ::env(BANK_SPEF)]} {
+  read_spef $::env(BANK_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rmp_bank_$corner -cell_name rmp_bank $::env(BANK_VIEWS)/rmp_bank_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(BANK_VIEWS)/rmp_bank.lef

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
-  utl::error FLW 1 "scan_en has no net to join the scan flops to"
+  utl::error FLW 101 "scan_en has no net to join the scan flops to"
 }
 
 # Swap each plain flop for the scan flop of its drive strength. Both have only QN, so the data pins keep their
@@ -62,6 +62,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $left] > 0} {
-  utl::error FLW 2 "flops without a scan twin: [join [lrange $left 0 9] {, }]"
+  utl::error FLW 102 "flops without a scan twin: [join [lrange $left 0 9] {, }]"
 }
-utl::info FLW 3 "scan flops swapped in: $swapped, flops kept out of the chains: $kept"
+utl::info FLW 103 "scan flops swapped in: $swapped, flops kept out of the chains: $kept"

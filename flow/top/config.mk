@@ -50,6 +50,33 @@ export SCAN_EXCLUDE = u_tap/* u_reset_sync/*
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# 16 chains stitched in placement order once the flops have their places, each through one bank chain
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 16
+BANK_CHAINS ?= $(PROJECT_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/scan_chains.txt
+export SCAN_PARTITION_CHAINS = $(BANK_CHAINS)
 # the placement improver moves fenced cells out of their region (DPL-0008)
 export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS ?= 1
+
+# repair margins, in ps like the rest of the kit's timing
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree: the banks stay on the macro tree, which allows for their insertion delay from the views
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export SRAM_CLOCK_PINS = fakeregfile_*/wclk fakeregfile_*/rclk
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# routing: signals to M7, power alone on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final.tcl
+
+# final: the bank's own layout is merged, and the register files have none
+BANK_GDS ?= $(PROJECT_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
