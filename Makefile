@@ -39,6 +39,7 @@ ci-flow:
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
