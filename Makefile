@@ -31,7 +31,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) bank-place
-	$(MAKE) bank-check-placed bank-check-floorplan bank-early
+	$(MAKE) bank-check-placed bank-check-floorplan scan-check-bank bank-early
 	$(MAKE) bank-views-placed
 	$(MAKE) top-synth BANK_VIEWS=$(CURDIR)/$(BUILD)/flow/rmp_bank/views/placed
 	$(MAKE) top-early-synth BANK_VIEWS=$(CURDIR)/$(BUILD)/flow/rmp_bank/views/placed
@@ -40,6 +40,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/scan.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model

@@ -17,6 +17,25 @@ module = "rmp_mbist"
 text = ["default: begin"]
 reason = "the state register holds only the six encoded states, so no input reaches the default arm"
 
+# scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low"
+
+# no logic reads scan_mode: the clock gates take scan_en as their test enable and every register resets
+# synchronously, so shift and capture need no other control; the pin keeps the test interface of both levels alike
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the clock gates take scan_en and every register resets synchronously, so no cell needs scan_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while clk is low, where each chain passes from the top's clock branch into a bank"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/linosa_rmp_func.sdc"]

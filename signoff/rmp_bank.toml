@@ -34,6 +34,20 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 against = "mean"
 
+# scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low"
+
+# no logic reads scan_mode: the clock gates take scan_en as their test enable and every register resets
+# synchronously, so shift and capture need no other control; the pin keeps the test interface of both levels alike
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the clock gates take scan_en and every register resets synchronously, so no cell needs scan_mode"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rmp_bank_func.sdc"]

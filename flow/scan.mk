@@ -1,0 +1,30 @@
+SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SCAN_BANK_RESULTS = $(SCAN_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base
+SCAN_TOP_RESULTS = $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base
+SCAN_OPENROAD_PYTHON = openroad -python -exit -no_splash -threads 4
+
+# chains are checked on the placed databases unless told otherwise
+SCAN_BANK_DB ?= $(SCAN_ROOT)/build/flow/rmp_bank/rmp_bank_placed.odb
+SCAN_TOP_DB ?= $(SCAN_TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# the shift simulation runs on the final netlists
+SCAN_BANK_NETLIST ?= $(SCAN_BANK_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(SCAN_TOP_RESULTS)/6_final.v
+SCAN_CHAIN_LIST ?= $(SCAN_TOP_RESULTS)/scan_chains.txt
+SCAN_SHIFT_WORK ?= $(SCAN_ROOT)/build/scan/shift
+SCAN_SHIFT_RESULT ?= $(SCAN_SHIFT_WORK)/scan_shift.txt
+
+.PHONY: scan-check-bank scan-check-top scan-shift
+
+scan-check-bank:
+	$(SCAN_OPENROAD_PYTHON) $(SCAN_ROOT)/scripts/check_scan_chains.py $(SCAN_BANK_DB) --chains 4
+
+# the top's chains are traced through the bank's own database
+scan-check-top:
+	$(SCAN_OPENROAD_PYTHON) $(SCAN_ROOT)/scripts/check_scan_chains.py $(SCAN_TOP_DB) --partition $(SCAN_BANK_DB) \
+	  --chains 16
+
+scan-shift:
+	mkdir -p $(SCAN_SHIFT_WORK)
+	$(or $(PYTHON_EXE),python3) $(SCAN_ROOT)/scripts/scan_shift.py --top $(SCAN_TOP_NETLIST) \
+	  --partition $(SCAN_BANK_NETLIST) --chains $(SCAN_CHAIN_LIST) --work $(SCAN_SHIFT_WORK) --out $(SCAN_SHIFT_RESULT)
