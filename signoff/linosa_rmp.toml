@@ -1,4 +1,4 @@
-include = "signoff/linosa_rmp.limits.toml"
+include = ["signoff/linosa_rmp.limits.toml", "signoff/linosa_rmp.power.toml"]
 design = "design.json"
 patience = 4
 
