@@ -41,6 +41,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
