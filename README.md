@@ -25,8 +25,8 @@ so. Timing figures rest on typical-only SRAM views and on placed, unrouted datab
 | notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` |
 | MBIST through the TAP | 25,000 cycles | 21,910 | bench `+test=mbist` |
-| mutants caught, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20) | runs/2026-12-20-bench.rst |
-| RTL coverage, lines / branches | 90% / 90% | 99.1% / 95.5% | runs/2026-12-20-bench.rst |
+| mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20), 97% / 90% with `--seed 2` | runs/2026-12-20-bench.rst |
+| RTL coverage, lines / branches | 90% / 90% | 100% / 100% with one unreachable arm excluded (99.79% / 99.73% before), bank 100% / 100% | runs/2026-12-20-bench.rst |
 | cells, all levels | about 105,000 | 105,310 at first synthesis | runs/2026-12-20-cell-count.rst |
 | `rmp_bank` cells | 44,000 ceiling | 19,985 | runs/2026-12-20-cell-count.rst |
 | `linosa_rmp` own cells | 34,000 ceiling | 25,370 | runs/2026-12-20-cell-count.rst |
