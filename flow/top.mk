@@ -9,6 +9,9 @@ BANK_VIEWS ?= $(TOP_ROOT)/build/flow/rmp_bank/views
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
+# the clock tree and routing stages run on eight threads; placement stays on four, as CI runs it
+TOP_FLOW_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
 
@@ -37,13 +40,13 @@ top-place: top-floorplan
 
 # clock tree with the register files hung on the register trunk, routing, and the final layout with the banks merged
 top-cts: top-place
-	$(TOP_FLOW) cts
+	$(TOP_FLOW_ROUTE) cts
 
 top-route: top-cts
-	$(TOP_FLOW) route
+	$(TOP_FLOW_ROUTE) route
 
 top-final: top-route
-	$(TOP_FLOW) finish
+	$(TOP_FLOW_ROUTE) finish
 
 # setup and hold in each mode at both corners
 top-timing:

@@ -10,9 +10,11 @@ set corner $::env(CORNERS)
 create_clock -name clk -period 1000 [get_ports clk]
 if {[info exists ::env(BANK_SPEF)]} {
   read_spef $::env(BANK_SPEF)
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if {[info exists ::env(BANK_SPEF)] || [info exists ::env(BANK_PROPAGATED)]} {
+  set_propagated_clock [all_clocks]
 }
 
 write_timing_model -library_name rmp_bank_$corner -cell_name rmp_bank $::env(BANK_VIEWS)/rmp_bank_$corner.lib
