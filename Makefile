@@ -26,8 +26,8 @@ ci:
 	test $$flow -eq 0 && test $$checks -eq 0
 
 ci-function:
-	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bank
+	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bank
 
 ci-flow:
 	$(MAKE) bank-place
