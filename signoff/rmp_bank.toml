@@ -1,8 +1,11 @@
 include = "signoff/rmp_bank.limits.toml"
 design = "designs/rmp_bank.json"
 
+[vars]
+bank_synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v"
+
 [files]
-synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v"
+synth = "$bank_synth"
 odb = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb"
 gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
 

@@ -21,11 +21,15 @@
     end
   endtask
 
+  // The design's assertions are held off until the reset has reached every register, since from a random
+  // power-up state they would judge values that no reset has set yet.
   task automatic power_on_reset();
+    $assertoff;
     #1.0;
     rst_n = 1'b0;
     trst_n = 1'b0;
     repeat (4) @(posedge tck);
+    $asserton;
     trst_n = 1'b1;
     sb_reset();
     release_reset(20);
