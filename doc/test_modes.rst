@@ -280,7 +280,8 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 4'b0001. Test-Logic-Reset, reached with
 five ``tck`` cycles of ``tms`` high or with ``trst_n``, selects ``IDCODE`` and clears ``MBIST_CTRL``. Registers
 shift least significant bit first. Note that ``tdo`` is driven low outside Shift-IR and Shift-DR rather than
-released, because the block has no three-state output.
+released, because the block has no three-state output. ``trst_n`` clears the TAP asynchronously and must be released
+while ``tck`` is held low, so that no TAP register samples in the cycle of the release.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +478,6 @@ ports through the bank's boundary register.
 Results on the final netlists
 -----------------------------
 
-**To be completed with the record names:** the scan shift simulation through all 16 chains of the final netlists
-(``make scan-shift``) is recorded in runs/ as *[scan shift record]*, and the gate-level MBIST simulation as
-*[gate-level MBIST record]*.
+The scan shift simulation through all 16 chains of the final netlists of both levels (``make scan-shift``) passed
+every chain (runs/2026-12-21-scan-shift.txt), and the MBIST run passed on each level's final netlist in 21,910
+cycles (runs/2026-12-21-gatesim-mbist.rst).

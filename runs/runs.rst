@@ -3,7 +3,8 @@ Runs
 
 Each row is a flow run that decided something. Timing is setup at SS and hold at FF in the func mode, from the
 flow's per-mode reports (``make bank-timing``, ``make top-timing``), with ideal clocks before the clock tree.
-Overflow and DRC count are those of global and detailed routing; no run has reached detailed routing yet. Area is the die.
+Overflow and DRC count are those of global and detailed routing. From the first routed runs on, timing is sign-off's
+(extracted parasitics, every mode, setup at SS and hold at FF). Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,27 @@ Overflow and DRC count are those of global and detailed routing; no run has reac
      - not routed
      - 124.85 x 114.48
      - 2026-12-20-bank-cts-2.rst
+   * - bank-route-1
+     - ``rmp_bank``
+     - GDS, whole sign-off (OPEN)
+     - +49.2
+     - 0
+     - +18.7
+     - 0
+     - 2
+     - 124.85 x 114.48
+     - 2026-12-20-bank-route-1.rst
+   * - top-route-1
+     - ``linosa_rmp``
+     - GDS, whole sign-off (FAIL)
+     - -50.0
+     - -894
+     - -11.1
+     - 0
+     - 3 shorts
+     - 306.5 x 265.1
+     - 2026-12-21-top-route-1.rst
 
-The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``) are drawn from the placed databases by
-scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
+databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 and the function checks in 2026-12-20-bench.rst.

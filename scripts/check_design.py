@@ -199,7 +199,8 @@ def check_bank_view(top, bank):
 
 
 def clock_figures(level, database, parasitics, corner, bank_views):
-    spef = Path(parasitics) / f"{corner}.spef" if parasitics else "-"
+    # sign-off names its parasitics by corner: SS for slow, FF for fast
+    spef = Path(parasitics) / f"{ {'slow': 'SS', 'fast': 'FF'}[corner] }.spef" if parasitics else "-"
     command = ["openroad", "-python", "-exit", "-no_splash", "-threads", "2", str(Path(__file__).resolve()),
                "clock", level, str(database), corner, str(spef), str(bank_views)]
     run = subprocess.run(command, capture_output=True, text=True)

@@ -66,8 +66,10 @@ foreach name {TOP_NETLIST BANK_NETLIST TOP_PARASITICS BANK_PARASITICS} {
     fail "$name is not set"
   }
 }
-set top_spef $::env(TOP_PARASITICS)/$corner.spef
-set bank_spef $::env(BANK_PARASITICS)/$corner.spef
+# sign-off names its parasitics by corner: SS for slow, FF for fast
+set spef_name [dict get {slow SS fast FF} $corner]
+set top_spef $::env(TOP_PARASITICS)/$spef_name.spef
+set bank_spef $::env(BANK_PARASITICS)/$spef_name.spef
 set sdc [file normalize [file dirname $script]/../flow/constraints/linosa_rmp_$mode.sdc]
 foreach file [list $::env(TOP_NETLIST) $::env(BANK_NETLIST) $top_spef $bank_spef $sdc] {
   if {![file readable $file]} {

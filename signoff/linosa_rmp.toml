@@ -24,12 +24,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low"
 
-# no logic reads scan_mode: the clock gates take scan_en as their test enable and every register resets
-# synchronously, so shift and capture need no other control; the pin keeps the test interface of both levels alike
+# fields of the port formats that the block does not read
 [[allow]]
 what = "unread_input"
-names = ["scan_mode"]
-reason = "the clock gates take scan_en and every register resets synchronously, so no cell needs scan_mode"
+names = ["req_data[62]", "req_data[63]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]"]
+reason = "the request's source field (bits 67 to 62) is not interpreted, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_data[6]", "snp_data[7]", "snp_data[8]", "snp_data[9]", "snp_data[10]", "snp_data[11]", "snp_data[12]", "snp_data[13]"]
+reason = "bits 13 to 6 of a snoop outcome are zero in the interface's format, and the block does not read them"
+
+# clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "the TAP samples the controller's done flag through the two-stage synchronizer u_tap.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_backlog_memory.u_collar.fail", "u_bank*.bist_fail", "u_payload.u_collar.fail"]
+to = ["u_tap.status_copy"]
+reason = "the fail flags are stable while done is high, and the TAP loads them only on the rising edge of the synchronized done flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control"]
+to = ["u_mbist.u_start_sync.stage"]
+reason = "the start bit of MBIST_CTRL reaches the controller through the two-stage synchronizer u_mbist.u_start_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+to = ["u_mbist.algorithm"]
+reason = "the algorithm field is written before start and loaded only on the synchronized start edge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously, as IEEE 1149.1 defines it, and is released while tck is idle (test-mode description, TAP)"
 
 [[allow]]
 what = "latch"

@@ -8,35 +8,39 @@ current. The design is SystemVerilog, implemented with OpenROAD-flow-scripts on 
 partition `rmp_bank`, hardened once and placed four times, and the top `linosa_rmp`, with 22 SRAM macros, an IEEE
 1149.1 TAP, memory BIST and scan.
 
-![linosa_rmp after placement](runs/linosa_rmp-placed.png)
+![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
-The design is not signed off. Both levels are placed with their constraints, and the bank's clock tree has reached
-global route in a trial (runs/2026-12-20-bank-cts-2.rst); the top's clock tree, routing, GDS and the whole sign-off
-run are the next work.
+The design is not signed off. Both levels have been taken to GDS and through one whole `signoff run` each
+(runs/signoff.csv, runs/2026-12-20-bank-route-1.rst, runs/2026-12-21-top-route-1.rst). The bank's run is OPEN: four
+items fail, each listed in signoff/pending. The top's run FAILS on timing, the clock tree's skew, slew, routing
+shorts and the items that follow from them, all listed with their figures in signoff/pending. The RTL is frozen at
+commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (runs/), at commit c44b054 or later where the run record says
-so. Timing figures rest on typical-only SRAM views and on placed, unrouted databases, so they are estimates.
+Figures come from the runs named in the last column (runs/). Timing rests on typical-only SRAM views, derated by
+10%, so it is an estimate. The top is timed with the bank's Liberty views, and the flat timing across both levels
+is the project's own script.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` |
-| MBIST through the TAP | 25,000 cycles | 21,910 | bench `+test=mbist` |
+| MBIST through the TAP, final netlists | 25,000 cycles | 21,910, passing at gate level | bench `+test=mbist`, sign-off gatesim |
 | mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20), 97% / 90% with `--seed 2` | runs/2026-12-20-bench.rst |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 100% with one unreachable arm excluded (99.79% / 99.73% before), bank 100% / 100% | runs/2026-12-20-bench.rst |
-| cells, all levels | about 105,000 | 105,310 at first synthesis | runs/2026-12-20-cell-count.rst |
-| `rmp_bank` cells | 44,000 ceiling | 19,985 | runs/2026-12-20-cell-count.rst |
-| `linosa_rmp` own cells | 34,000 ceiling | 25,370 | runs/2026-12-20-cell-count.rst |
-| partition utilization | 54% | 54.2% placed | runs/2026-12-20-bank-place-1.rst |
-| setup WNS at SS, `rmp_bank`, func / mbist | 0 ps | +68.6 / +68.6 ps placed | runs/2026-12-20-bank-place-1.rst |
-| setup WNS at SS, `linosa_rmp`, func / mbist | 0 ps | +1.02 / +1.02 ps placed | runs/2026-12-20-top-place-2.rst |
+| cells as placed, all levels | about 105,000 | 117,820 (105,310 at synthesis) | `make check-design` |
+| macros | 22 | 22 | `make check-design` |
+| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +49.2 / +18.7 ps | signoff, runs/2026-12-20-bank-route-1.rst |
+| `linosa_rmp` setup / hold WNS, SS / FF | 0 ps | -50.0 / -11.1 ps (57 and 52 endpoints) | signoff, runs/2026-12-21-top-route-1.rst |
+| port-register skew, `rmp_bank` / `linosa_rmp` | 50 ps | 6 / 112 ps | signoff |
+| partition utilization | 54% | 54.2% placed, 56.8% routed | runs/2026-12-20-bank-route-1.rst |
 | channels between partitions | 10 um at most | 9.99 um | runs/2026-12-20-top-place-2.rst |
-| SLVT share | 32% | 14.9% in the bank, 0% at the top | runs/2026-12-20-bank-place-1.rst |
-| static IR drop | 2.0% top, 0.4% bank | not run yet | |
-| scan chains within 10% of the mean | | not stitched yet | |
+| SLVT share | 32% | 13.6% in the bank, 0% at the top, 10.0% in all | `make check-design` |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.61% VDD, 1.01% VSS / see signoff/pending | signoff |
+| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the final netlists | runs/2026-12-21-scan-shift.txt |
+| routing violations, bank / top | 0 | 2 / 3 shorts | signoff |
 
 ## Test command
 
@@ -44,37 +48,52 @@ so. Timing figures rest on typical-only SRAM views and on placed, unrouted datab
 
 runs `signoff run ... --only lock,design,bench` for both levels: the lock check, the design description and the
 twelve runs of the top testbench on the RTL (the bank is tested where it stands, in all four copies). CI runs
-`.ci/run`, which adds mutants, the bank's flow through global placement with its checks and `signoff run --early`,
-the bank's views, and the top's synthesis with `--early` on its netlist.
+`.ci/run`, which adds coverage and mutants, the bank's flow through placement with its placed-design, floorplan and
+scan-chain checks and `signoff run --early`, the bank's placed views, and the top's synthesis with `--early` on its
+netlist.
+
+`make signoff` rebuilds both levels to GDS (`make handoff`), runs `signoff run` on the bank and then the top, and then
+the project's own scripts. It takes about four hours on this machine and runs outside CI.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the Murphi models of the early-read protocol and the bank pipeline (rumur, outside CI) |
-| `make bank-place`, `make bank-timing` | the partition through placement, and its timing by mode and corner |
-| `make bank-views` | the partition's LEF and Liberty, one corner a session |
+| `make bank-place`, `make bank-timing` | the partition through placement (scan chains stitched), and its timing by mode and corner |
+| `make bank-cts`, `make bank-route`, `make bank-final` | clock tree, routing, and the final database with its GDS |
+| `make bank-views`, `make bank-views-placed` | the partition's LEF and Liberty per corner, one corner a session, from the routed or the placed database |
 | `make bank-check-placed` | legal cells and macros, every supply pin on a net, supply nets in one piece |
 | `make bank-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers, scan flops |
 | `make bank-early` | `signoff run --early` on the placed bank |
-| `make top-synth`, `make top-place`, `make top-timing`, `make top-early` | the same for the top |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-timing`, `make top-early` | the same for the top |
+| `make top-power-sources` | the bump feed points for the IR check, from the floorplan |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order in build/handoff |
+| `make scan-check-bank`, `make scan-check-top` | every chain traced from `scan_in` to `scan_out`, lengths, lockup latches |
+| `make scan-shift` | the shift simulation of all 16 chains on the final netlists of both levels (Verilator) |
+| `make fourstate` | the four-state simulation of the top after reset (Icarus) |
+| `make checks` | flat timing across both levels, cell and macro counts, SLVT share, pin sides and clock figures |
+
+The sign-off command does not trace scan chains, time both levels flat, or count cells across levels, so those
+checks are the project's own scripts above. Each was seen failing on a bad input.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as
 signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform in `$FLOW_HOME`,
-Verilator, KLayout's Python module (`$PYTHON_EXE`) and rumur (Debian package, installed by `.ci/run`).
+Verilator, Icarus Verilog 13, OpenSTA (`sta`), KLayout's Python module (`$PYTHON_EXE`) and rumur (Debian package,
+installed by `.ci/run`).
 
 ## Layout
 
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models/ holds the project's models of the two-port macros |
-| tb/ | the top testbench |
+| tb/ | the top testbench and the four-state bench |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/gen_vectors.py |
 | flow/ | ORFS settings and hooks for each level, the floorplan generators, the SDC of each mode and level |
-| scripts/ | the floorplan check and the layout picture |
+| scripts/ | the project's own checks (floorplan, chains, shift and four-state simulation, flat timing, design counts) and the layout picture |
 | signoff/ | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
-| doc/ | the specification, the interface, integration notes, the design review and the model notes |
+| doc/ | the specification, the interface, integration notes, the test-mode description, the design review and the model notes |
 | runs/ | the run table and a record of each run that decided something |
