@@ -59,7 +59,10 @@ tracker's queue. The hold misses are at the mesh inputs, whose registers sit on 
 Sign-off passed lock, design, bench, size, coverage, mutants, SDC, constraints, exceptions, placement, grid,
 antenna, routing, DRC, corners and parasitics, and gate-level simulation of every run on both netlists. LVS (traced)
 found three shorts, listed in signoff/pending with the other misses. Power, IR and levels could not run, because a
-second run of the bank emptied its report folder while the top's run was reading it. They were run again on their
-own; their figures are in signoff/pending.
+second run of the bank emptied its report folder while the top's run was reading it. Run again on their own
+(``--only structure,crossings,power,ir,levels``), power gave 146 mW at the workload, 127 mW of it in the banks and
+register files, and the static drop was 6.10% on VDD and 4.79% on VSS against 2.0%. The worst drop is at the two
+register files on the east edge, which lie beyond the last column of bumps. Structure and crossings passed there
+with the entries added after the first run (the unread request source and snoop bits, and the six crossings).
 
 Not done: the top was not built again from the final bank views, and no ECO was run.

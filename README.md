@@ -38,7 +38,8 @@ is the project's own script.
 | partition utilization | 54% | 54.2% placed, 56.8% routed | runs/2026-12-20-bank-route-1.rst |
 | channels between partitions | 10 um at most | 9.99 um | runs/2026-12-20-top-place-2.rst |
 | SLVT share | 32% | 13.6% in the bank, 0% at the top, 10.0% in all | `make check-design` |
-| static IR drop, bank / top | 0.4% / 2.0% | 0.61% VDD, 1.01% VSS / see signoff/pending | signoff |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.61% VDD, 1.01% VSS / 6.10% VDD, 4.79% VSS | signoff |
+| workload power, bank / top with the banks | | 28.5 / 146 mW | signoff |
 | scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the final netlists | runs/2026-12-21-scan-shift.txt |
 | routing violations, bank / top | 0 | 2 / 3 shorts | signoff |
 
@@ -53,7 +54,9 @@ scan-chain checks and `signoff run --early`, the bank's placed views, and the to
 netlist.
 
 `make signoff` rebuilds both levels to GDS (`make handoff`), runs `signoff run` on the bank and then the top, and then
-the project's own scripts. It takes about four hours on this machine and runs outside CI.
+the project's own scripts. It runs outside CI: in the runs recorded in runs/, the bank took about two hours to GDS
+on six threads with the machine shared, the top one hour from placement on eight, and the two sign-off runs 13 and
+35 minutes.
 
 Other targets:
 
