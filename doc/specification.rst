@@ -299,6 +299,18 @@ and egress valid, so they fall at once. It is registered once more in each parti
 logic and used as a synchronous reset. The functional reset of the ``clk`` domain also includes the MBIST hold. TAP
 flops reset asynchronously from ``trst_n`` and are not scanned.
 
+In each level the clock tree has a register tree and, in the bank, one branch behind each of the 18 clock gates.
+The SRAM and register-file clock pins are taken off the net before the tree is built and then given a buffer each,
+fed from the register tree's trunk above its leaves (``clk_regs``). The macros are therefore clocked about one
+buffer stage ahead of the registers, which covers the 50 ps hold of their inputs (runs/2026-12-20-bank-sram-clocks.rst).
+The top's tree allows for the insertion delay in the bank's Liberty views. The SDC is read again once the tree is
+built, so that the port budgets count from the mean clock arrival at the registers.
+
+Scan chains are stitched after global placement. Each bank has four chains of 915 flops, ordered by place with the
+flops of each clock gate kept together. The top has 16 chains, each through a top segment of 275 or 276 flops, a
+lockup latch (``scan_lockup_<i>``, open while ``clk`` is low) and one bank chain. The test-mode description gives
+the chains, pins and procedures.
+
 MBIST
 -----
 
