@@ -12,8 +12,9 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 The design is not signed off. Both levels have been taken to GDS and through one whole `signoff run` each
 (runs/signoff.csv, runs/2026-12-20-bank-route-1.rst, runs/2026-12-21-top-route-1.rst). The bank's run is OPEN: four
-items fail, each listed in signoff/pending. The top's run FAILS on timing, the clock tree's skew, slew, routing
-shorts and the items that follow from them, all listed with their figures in signoff/pending. The RTL is frozen at
+items fail, each listed in signoff/pending. The top's run ended FAIL, partly on pending rows that no longer failed.
+Those rows are removed, and every remaining miss (timing, the clock tree's skew, slew, IR drop, three shorts) is
+listed with its figure in signoff/pending. The RTL is frozen at
 commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
@@ -35,6 +36,7 @@ is the project's own script.
 | `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +49.2 / +18.7 ps | signoff, runs/2026-12-20-bank-route-1.rst |
 | `linosa_rmp` setup / hold WNS, SS / FF | 0 ps | -50.0 / -11.1 ps (57 and 52 endpoints) | signoff, runs/2026-12-21-top-route-1.rst |
 | port-register skew, `rmp_bank` / `linosa_rmp` | 50 ps | 6 / 112 ps | signoff |
+| flat timing across both levels, setup / hold | 0 ps | -67.6 / -10.8 ps | `make check-flat-timing` |
 | partition utilization | 54% | 54.2% placed, 56.8% routed | runs/2026-12-20-bank-route-1.rst |
 | channels between partitions | 10 um at most | 9.99 um | runs/2026-12-20-top-place-2.rst |
 | SLVT share | 32% | 13.6% in the bank, 0% at the top, 10.0% in all | `make check-design` |
