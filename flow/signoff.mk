@@ -7,7 +7,7 @@ HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 .PHONY: handoff signoff signoff-bank signoff-top signoff-scripts
 
 # views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the pin order
-handoff: bank-final bank-views top-final
+handoff: bank-final bank-views top-final top-power-sources
 	mkdir -p $(HANDOFF)/rmp_bank $(HANDOFF)/linosa_rmp
 	cp $(HANDOFF_BANK_RESULTS)/6_final.gds $(HANDOFF)/rmp_bank/rmp_bank.gds
 	cp $(HANDOFF_BANK_RESULTS)/6_final.v $(HANDOFF)/rmp_bank/rmp_bank.v

@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um: at 5.4 um, cells at a row's end beside a macro halo drew their current along up to 4 um of
+# M1 rail to the first strap, and the SRAM clock buffers there dropped 1.01% on VSS (bank route 1, limit 0.4%)
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}

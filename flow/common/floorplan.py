@@ -19,6 +19,9 @@ Y_GRID = 2.16
 CORE_MARGIN_X = 1.296
 CORE_MARGIN_Y = 2.16
 COLUMN_GAP = 4.32
+# Stacked macros keep a gap: abutted, the upper macro's lowest M4 read-data pin met the lower macro's edge within
+# the M4 spacing rule.
+STACK_GAP = 2.16
 
 PIN_LAYER = "M4"
 PIN_TRACK_OFFSET = 0.012
@@ -106,16 +109,18 @@ def outline(synth_odb, outline_mk):
           f" core {width:.2f} x {height:.2f} um")
 
 
-def macro_columns(macros, core_height):
+def macro_columns(macros, core_height, stack_gap):
     """Fill columns from the logic side outward: the widest word first, then by instance name."""
     macros = sorted(macros, key=lambda inst: (-master_area(inst.getMaster()), inst.getName()))
     columns = [[]]
     used = 0
     for inst in macros:
         height = inst.getMaster().getHeight()
-        if columns[-1] and used + height > core_height:
+        if columns[-1] and used + stack_gap + height > core_height:
             columns.append([])
             used = 0
+        if columns[-1]:
+            used += stack_gap
         columns[-1].append(inst)
         used += height
     return columns
@@ -129,7 +134,8 @@ def place_macros(block):
     if not macros:
         sys.exit("floorplan: no fakeram instance in the database")
 
-    columns = macro_columns(macros, core.dy())
+    stack_gap = int(round(STACK_GAP * dbu))
+    columns = macro_columns(macros, core.dy(), stack_gap)
     gap = int(round(COLUMN_GAP * dbu))
     x = core.xMin()
     # the last column filled lies on the west edge; the first faces the logic
@@ -141,7 +147,7 @@ def place_macros(block):
             inst.setOrient("MY")
             inst.setLocation(x, y)
             inst.setPlacementStatus("FIRM")
-            y += inst.getMaster().getHeight()
+            y += inst.getMaster().getHeight() + stack_gap
             box = inst.getBBox()
             print(f"macro {inst.getName()} {inst.getMaster().getName()} at "
                   f"({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) MY")

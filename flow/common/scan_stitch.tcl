@@ -9,6 +9,7 @@ foreach name {SCAN_CHAINS RESULTS_DIR} {
 set chain_count $::env(SCAN_CHAINS)
 set band_pitch 2.16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set first_stages {*sync/stage* *sync.stage*}
 
 proc scan_center {box} {
@@ -49,6 +50,16 @@ proc scan_remove_tie {bterm} {
     odb::dbInst_destroy $inst
   }
   return $net
+}
+
+# The flow buffers the ports before the chains exist, so each scan output gets its own port buffer here, beside
+# the port: the chain's last driver feeds the buffer, and the buffer drives the port.
+proc scan_port_buffer {block master driver_net port chain} {
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect [$port getNet]
+  scan_place_near $block $buffer [scan_center [$port getBBox]]
+  return $buffer
 }
 
 # Items are {across along inst}. Bands of the given pitch are taken in order across, and each band is swept along,
@@ -273,9 +284,8 @@ if {$level eq "partition"} {
     }
     set order [dict get $chains $chain order]
     set last_net [scan_stitch_flops $block $order $input_net]
-    set tie_net [scan_remove_tie $output]
-    $output connect $last_net
-    odb::dbNet_destroy $tie_net
+    scan_remove_tie $output
+    scan_port_buffer $block $port_buffer_master $last_net $output $chain
 
     set points [list [scan_center [$input getBBox]]]
     foreach flop $order {
@@ -433,11 +443,13 @@ if {$level eq "top"} {
     if {$unused_net ne "NULL" && [llength [$unused_net getITerms]] + [llength [$unused_net getBTerms]] > 1} {
       utl::error FLW 134 "[[$partition_output getInst] getName]/[[$partition_output getMTerm] getName] already has loads"
     }
-    set port_net [scan_remove_tie $output]
-    $partition_output connect $port_net
+    scan_remove_tie $output
     if {$unused_net ne "NULL"} {
       odb::dbNet_destroy $unused_net
     }
+    set partition_net [odb::dbNet_create $block "scan_out_${chain}_partition"]
+    $partition_output connect $partition_net
+    scan_port_buffer $block $port_buffer_master $partition_net $output $chain
 
     set points [list [scan_center [[dict get $chains $chain input] getBBox]]]
     foreach flop $order {

@@ -181,19 +181,32 @@ columns = int((die_width - pad) // bump_pitch) + 1
 rows = int((die_height - pad) // bump_pitch) + 1
 first_x = (die_width - (columns - 1) * bump_pitch) / 2
 first_y = (die_height - (rows - 1) * bump_pitch) / 2
-strap_offset = 4.0
+
+# M8 and M9 mesh: 2-um straps, the rule deck's widest, VDD and VSS alternating 3.125 um apart, so that eight pairs
+# span a bump pitch and every bump sits alike on the mesh. Single 1.6-um pairs 25 um apart carried 146 mW with a
+# drop of 6.10% on VDD (top route 1, limit 2.0%).
+mesh_width = 2.0
+mesh_pitch = bump_pitch / 8
+mesh_half = mesh_pitch / 4
 with open(os.path.join(out_dir, "bumps.tcl"), "w") as out:
     out.write(f"set bump_pitch {bump_pitch}\nset bump_first_x {first_x:.3f}\nset bump_first_y {first_y:.3f}\n"
-              f"set bump_strap_offset {strap_offset}\n")
+              f"set mesh_width {mesh_width}\nset mesh_pitch {mesh_pitch}\nset mesh_half {mesh_half}\n")
 
-# feed points along each bump's own straps, spread over its pad
+# Feed points on each bump's own M9 straps under its pad, seven along each. VDD straps lie mesh_half left of a
+# column's centre plus whole mesh pitches, VSS straps mesh_half right of it.
 sources = {"VDD": [], "VSS": []}
 for i in range(columns):
     for j in range(rows):
         net = "VDD" if (i + j) % 2 == 0 else "VSS"
-        x = first_x + i * bump_pitch + (-strap_offset if net == "VDD" else strap_offset)
-        for step in range(-3, 4):
-            sources[net].append(("M9", x, first_y + j * bump_pitch + step * pad / 7))
+        centre_x = first_x + i * bump_pitch
+        centre_y = first_y + j * bump_pitch
+        side = -1 if net == "VDD" else 1
+        for k in range(-2, 3):
+            x = centre_x + side * mesh_half + k * mesh_pitch
+            if abs(x - centre_x) + mesh_width / 2 > pad / 2:
+                continue
+            for step in range(-3, 4):
+                sources[net].append(("M9", x, centre_y + step * pad / 7))
 with open(os.path.join(out_dir, "power_sources.toml"), "w") as out:
     out.write("[power.sources]\n")
     for net, points in sources.items():

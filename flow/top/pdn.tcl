@@ -14,17 +14,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 and M9 pairs run under every bump row and column and halfway between them, VDD 4 um below or left of
-# the bump centre and VSS 4 um above or right of it
+# M8 and M9 mesh from the floorplan's bump file: VDD straps mesh_half below or left of each bump row's or
+# column's centre and every mesh pitch from there, VSS straps mesh_half above or right
 lassign [ord::get_core_area] core_x core_y
-set strap_width 1.6
-set strap_spacing [expr {2 * $bump_strap_offset - $strap_width}]
-set strap_pitch [expr {$bump_pitch / 2}]
-set m8_offset [expr {fmod($bump_first_y - $bump_strap_offset - $core_y, $strap_pitch)}]
-set m9_offset [expr {fmod($bump_first_x - $bump_strap_offset - $core_x, $strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset \
+set strap_spacing [expr {2 * $mesh_half - $mesh_width}]
+set m8_offset [expr {fmod($bump_first_y - $mesh_half - $core_y, $mesh_pitch)}]
+set m9_offset [expr {fmod($bump_first_x - $mesh_half - $core_x, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $m8_offset \
   -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset \
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $strap_spacing -pitch $mesh_pitch -offset $m9_offset \
   -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
