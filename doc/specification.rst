@@ -299,12 +299,21 @@ and egress valid, so they fall at once. It is registered once more in each parti
 logic and used as a synchronous reset. The functional reset of the ``clk`` domain also includes the MBIST hold. TAP
 flops reset asynchronously from ``trst_n`` and are not scanned.
 
-In each level the clock tree has a register tree and, in the bank, one branch behind each of the 18 clock gates.
-The SRAM and register-file clock pins are taken off the net before the tree is built and then given a buffer each,
-fed from the register tree's trunk above its leaves (``clk_regs``). The macros are therefore clocked about one
-buffer stage ahead of the registers, which covers the 50 ps hold of their inputs (runs/2026-12-20-bank-sram-clocks.rst).
-The top's tree allows for the insertion delay in the bank's Liberty views. The SDC is read again once the tree is
-built, so that the port budgets count from the mean clock arrival at the registers.
+In the bank the clock tree has a register tree and one branch behind each of the 18 clock gates. The SRAM clock
+pins are taken off the net before the tree is built and then given a buffer each, fed from the register tree's
+trunk above its leaves (``clk_regs``). The macros are therefore clocked about one buffer stage ahead of the
+registers, which covers the 50 ps hold of their inputs (runs/2026-12-20-bank-sram-clocks.rst).
+
+The top's registers lie in bands around the bank array: the tracker's east band, the column and row channels
+between the banks, and the south, north and west edges. Its tree is built in two parts (flow/top/clock_bands.tcl
+and flow/top/clock_balance.tcl). A trunk of placed buffers runs from the ``clk`` port up the column channel to the
+centre of the array and from there along the channels; each band has a tap buffer at its centre that drives a net
+of its own, and each row of banks a buffer between its two clock pins. The tree builder then builds one tree on each
+band's net, inside the band. After the tree, the bands and the banks are balanced: a bank's registers count from
+its clock pin plus its insertion delay, the mean of the minimum and maximum clock tree paths of its slow timing
+view, and each early group gets a chain of buffers ahead of its tap. The register files hang on the east band's
+tap, one buffer each, ahead of its registers. The SDC is read again at both levels once the tree is built, so that
+the port budgets count from the mean clock arrival at the registers.
 
 Scan chains are stitched after global placement. Each bank has four chains of 915 flops, ordered by place with the
 flops of each clock gate kept together. The top has 16 chains, each through a top segment of 275 or 276 flops, a

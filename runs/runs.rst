@@ -89,6 +89,16 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 3 shorts
      - 306.5 x 265.1
      - 2026-12-21-top-route-1.rst
+   * - top-clock-bands-1
+     - ``linosa_rmp``
+     - clock tree by bands and global route, from top route 1's placement
+     - +0.09 (-73.4 before repair)
+     - 0 (-3,990 before repair)
+     - +20.0 (margin)
+     - 0
+     - not routed
+     - 306.5 x 265.1
+     - 2026-12-21-top-clock-bands.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
 databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,

@@ -19,10 +19,10 @@ reason = "the state register holds only the six encoded states, so no input reac
 
 # scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in open and ties scan_out low. In the RTL the banks' scan inputs come from the scan_in ports, after stitching from the lockup latches at the ends of the top's segments; a bank reads them only while scan_en is high, as the bank's own [[inserted]] entry holds, so they are held here as well"
 
 # fields of the port formats that the block does not read
 [[allow]]

@@ -61,15 +61,22 @@ export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS ?= 1
 
 # repair margins, in ps like the rest of the kit's timing
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired 15 ps past zero: the snoop ingress to tracker queue paths were repaired to zero against
+# global-route wires and then missed by 50 ps at sign-off (top route 1)
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
+# Slew and load are repaired with a margin: against estimated wires the repair met the limits, and the extracted
+# top then had 89 pins over the 320 ps slew limit, by up to 44% on the router's long nets (top route 1)
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
-# clock tree: the banks stay on the macro tree, which allows for their insertion delay from the views
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+# clock tree: a trunk of the project's own to a tap in each band of registers and to the banks, a tree on each
+# band's net, and the bands balanced against each other and against the banks' insertion delay from their views
+export PRE_CTS_TCL = $(TOP_DIR)/clock_bands.tcl
 export SRAM_CLOCK_PINS = fakeregfile_*/wclk fakeregfile_*/rclk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/clock_balance.tcl
 
 # routing: signals to M7, power alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
