@@ -99,6 +99,16 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - not routed
      - 306.5 x 265.1
      - 2026-12-21-top-clock-bands.rst
+   * - top-grid-probe
+     - ``linosa_rmp``
+     - floorplan, static drop of four grids on a model load
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 306.5 x 265.1
+     - 2026-12-21-top-grid-probe.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
 databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,

@@ -12,7 +12,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 pairs every 2.7 um: each bank draws about 29 mW through the M7 straps over it, and the top's signals use
+# under 1% of M7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 
 # M8 and M9 mesh from the floorplan's bump file: VDD straps mesh_half below or left of each bump row's or
 # column's centre and every mesh pitch from there, VSS straps mesh_half above or right
