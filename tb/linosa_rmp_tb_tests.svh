@@ -1089,6 +1089,93 @@
     end
   endtask
 
+  // A step k > 0 of the plan sends k notices to new regions in sets of their own while lookups hold the port,
+  // and k < 0 gives the engine the port for the k oldest updates, one at a time. The buffer takes the lowest free
+  // entry, so the entry numbers are followed here: a plan such as {12, -5, 6} leaves entry 4 next to entry 12 in
+  // age, which no order of notices to an empty buffer reaches. The plan ends with the port free, so the engine
+  // drains the rest oldest first.
+  task automatic pub_plan(int bank, logic [45:0] anchor, logic [45:0] elsewhere, int plan[$]);
+    int order[$];
+    logic [45:0] entry_line[16];
+    bit occupied[16];
+    bit set_taken[256];
+    longint start = req_accepted;
+    longint pushed = 16;
+    push_lookups(anchor, 16);
+    foreach (plan[step]) begin
+      wait_requests(start + pushed - 4);
+      if (plan[step] > 0) begin
+        repeat (plan[step]) begin
+          int entry = 0;
+          logic [45:0] line;
+          while (occupied[entry]) begin
+            entry++;
+          end
+          do begin
+            line = fresh_line(bank);
+          end while (region_use[bank][line[15:8]] >= NUM_WAYS || set_taken[line[15:8]]);
+          region_use[bank][line[15:8]]++;
+          set_taken[line[15:8]] = 1'b1;
+          occupied[entry] = 1'b1;
+          entry_line[entry] = line;
+          order.push_back(entry);
+          ntc_q.push_back({NTC_FILL, line});
+        end
+        push_lookups(anchor, plan[step] + 24);
+        pushed += plan[step] + 24;
+      end else begin
+        // The line of the update is looked up just before its read and twice before its write, so it must be
+        // forwarded from the entry while waiting and while active.
+        repeat (-plan[step]) begin
+          int entry = order.pop_front();
+          push_lookups(entry_line[entry], 1);
+          push_lookups(elsewhere, 1);
+          push_lookups(entry_line[entry], 2);
+          push_lookups(elsewhere, 1);
+          push_lookups(anchor, 1);
+          pushed += 6;
+          occupied[entry] = 1'b0;
+        end
+        push_lookups(anchor, 8);
+        pushed += 8;
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(80);
+  endtask
+
+  // Each plan puts two entries next to each other in age, the older one first, where the younger one was
+  // taken with every lower entry occupied: 4 and 12, 10 and 12, 10 and 14, 1 and 11, 0 and 6, and 11 and 1.
+  // The second plan also updates entry 11 with its line looked up around the read.
+  task automatic pub_age_plans(int bank, logic [45:0] anchor, logic [45:0] elsewhere);
+    pub_plan(bank, anchor, elsewhere, '{12, -5, 6});
+    pub_plan(bank, anchor, elsewhere, '{12, -11, 12, -1});
+    pub_plan(bank, anchor, elsewhere, '{14, -11, 12});
+    pub_plan(bank, anchor, elsewhere, '{11, -2, 3});
+    pub_plan(bank, anchor, elsewhere, '{6, -1, 2});
+    pub_plan(bank, anchor, elsewhere, '{2, -1, 11, -1, 1});
+  endtask
+
+  // A fill and then an eviction of one line reach the bank while lookups to that line enter it in every cycle,
+  // so for each notice one lookup is in B1, the next at the B0/B1 edge and the later ones find the buffer entry.
+  // The lookup in B1 reflects the notice, so every later one must too.
+  task automatic test_notice_edge();
+    for (int round = 0; round < 8; round++) begin
+      int bank = round % 4;
+      logic [45:0] line = claimed_line(bank);
+      longint start = req_accepted;
+      push_lookups(line, 24);
+      wait_requests(start + 1 + round / 4);
+      ntc_q.push_back({NTC_FILL, line});
+      wait_cycles(6);
+      ntc_q.push_back({NTC_EVICT, line});
+      wait_ingress_idle();
+      wait_responses();
+      wait_cycles(20);
+    end
+    quiesce_and_audit(1'b0);
+  endtask
+
   // buffer entries in a constructed age order and updates in the engine's second slot, then every line looked up
   task automatic test_update_order();
     logic [45:0] anchors[4];
@@ -1105,6 +1192,7 @@
     for (int bank = 0; bank < 4; bank++) begin
       pub_age_order(bank, anchors[bank], anchors[(bank + 1) % 4]);
       second_slot_way(bank, full_regions[bank]);
+      pub_age_plans(bank, anchors[bank], anchors[(bank + 1) % 4]);
     end
     record_notices = 1'b0;
     quiesce_and_audit(1'b1);
@@ -1338,6 +1426,7 @@
     quiesce_and_audit(1'b0);
     test_burst_tail();
     test_update_order();
+    test_notice_edge();
     notice_rate_after_stalls();
   endtask
 
