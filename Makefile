@@ -27,7 +27,7 @@ ci:
 
 ci-function:
 	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bank
+	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank
 
 ci-flow:
 	$(MAKE) bank-place
