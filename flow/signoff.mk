@@ -28,11 +28,14 @@ signoff: handoff
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
+# A whole run records its main figures in runs/signoff.csv, which is committed with the layout that gave them.
+SIGNOFF_RECORD ?= --record
+
 signoff-bank:
-	cd $(SIGNOFF_ROOT) && signoff run signoff/rmp_bank.toml
+	cd $(SIGNOFF_ROOT) && signoff run signoff/rmp_bank.toml $(SIGNOFF_RECORD)
 
 signoff-top:
-	cd $(SIGNOFF_ROOT) && signoff run signoff/linosa_rmp.toml
+	cd $(SIGNOFF_ROOT) && signoff run signoff/linosa_rmp.toml $(SIGNOFF_RECORD)
 
 signoff-scripts:
 	status=0; \
