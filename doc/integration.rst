@@ -62,5 +62,6 @@ through the TAP as the interface document describes. The per-macro fail map is g
 Power
 -----
 
-The block takes VDD and VSS from bumps on a 50 um pitch over M9, with M8 and M9 straps under every bump. The static
+The block takes VDD and VSS from bumps on a 50 um pitch over M9, on a mesh of 2-um M8 and M9 straps, VDD and VSS
+alternating 3.125 um apart. The static
 drop budget is 2.0% for the top and 0.4% for each bank.

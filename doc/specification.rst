@@ -453,7 +453,9 @@ Power
 -----
 
 A bank has M1 and M2 rails and M5 and M6 straps, with its VDD and VSS pins on M6, and routes signals on M1 to M6.
-The top routes signals on M1 to M7, joins the banks' M6 pins with M7 straps, and carries power on M8 and M9 from
-bumps on a 50 um pitch, VDD and VSS alternating in a checkerboard. M8 and M9 straps run under every bump, and each
-bump is fed at seven points along its M9 strap over a 16 um pad. The static drop limit is 3% per rail at 1.25 times
+Its M5 pairs are 2.7 um apart and its M6 pairs 5.4 um. The top routes signals on M1 to M7, joins the banks' M6 pins
+with M7 pairs every 2.7 um, and carries power on M8 and M9 from bumps on a 50 um pitch, VDD and VSS alternating in a
+checkerboard. M8 and M9 are a mesh of 2-um straps, VDD and VSS alternating 3.125 um apart, so that every bump sits
+alike on eight pairs of each. Each bump is fed at seven points along each of its two M9 straps under its 16 um pad.
+The grid was chosen on drop probes of the floorplan (runs/2026-12-21-top-grid-probe.rst). The static drop limit is 3% per rail at 1.25 times
 the workload's power, which is 2.4% at the workload's own power, shared as 2.0% for the top and 0.4% for a bank.

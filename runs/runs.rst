@@ -109,7 +109,27 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - not routed
      - 306.5 x 265.1
      - 2026-12-21-top-grid-probe.rst
+   * - signoff-2 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, whole sign-off (OPEN)
+     - +67.0
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-21-signoff-2.rst
+   * - signoff-2 (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout, whole sign-off (FAIL on two stale pending rows)
+     - +8.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-signoff-2.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
 databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
-and the function checks in 2026-12-20-bench.rst.
+the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.

@@ -10,12 +10,14 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
-The design is not signed off. Both levels have been taken to GDS and through one whole `signoff run` each
-(runs/signoff.csv, runs/2026-12-20-bank-route-1.rst, runs/2026-12-21-top-route-1.rst). The bank's run is OPEN: four
-items fail, each listed in signoff/pending. The top's run ended FAIL, partly on pending rows that no longer failed.
-Those rows are removed, and every remaining miss (timing, the clock tree's skew, slew, IR drop, three shorts) is
-listed with its figure in signoff/pending. The RTL is frozen at
-commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
+The design is not signed off. `make signoff` was run once from a clean checkout: it rebuilt both levels to GDS, ran
+the sign-off command on each and then the project's own scripts (runs/2026-12-21-signoff-2.rst). The bank's run is
+OPEN, with two misses listed in signoff/pending: a static drop of 0.408% on VSS at two SRAM clock buffers (bar
+0.4%) and 34 data pins over the slew limit. At the top, setup, hold, port-register skew, IR drop, LVS and DRC pass.
+The top's run in `make signoff` ended FAIL on two pending rows that it had read at its start and whose checks then
+passed; repeated with those rows removed, it is OPEN, with the clock slew of one leaf net (130.7 ps, bar 60 ps) and
+the bank's OPEN verdict. The cell count (116,446 against about 105,000) is outside the project's own 10% band. The
+RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
 
@@ -29,21 +31,22 @@ is the project's own script.
 | notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
 | request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` |
 | MBIST through the TAP, final netlists | 25,000 cycles | 21,910, passing at gate level | bench `+test=mbist`, sign-off gatesim |
-| mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20), 97% / 90% with `--seed 2` | runs/2026-12-20-bench.rst |
+| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20), 97% / 90% with `--seed 2`; bank 100% / 95% | runs/2026-12-20-bench.rst, runs/2026-12-21-bench-bank-draw.rst |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 100% with one unreachable arm excluded (99.79% / 99.73% before), bank 100% / 100% | runs/2026-12-20-bench.rst |
-| cells as placed, all levels | about 105,000 | 117,820 (105,310 at synthesis) | `make check-design` |
+| cells as placed, all levels | about 105,000 | 116,446 (bank 21,806 four times, top 29,222) | `make check-design`, runs/2026-12-21-signoff-2.rst |
 | macros | 22 | 22 | `make check-design` |
-| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +49.2 / +18.7 ps | signoff, runs/2026-12-20-bank-route-1.rst |
-| `linosa_rmp` setup / hold WNS, SS / FF | 0 ps | -50.0 / -11.1 ps (57 and 52 endpoints) | signoff, runs/2026-12-21-top-route-1.rst |
-| port-register skew, `rmp_bank` / `linosa_rmp` | 50 ps | 6 / 112 ps | signoff |
-| flat timing across both levels, setup / hold | 0 ps | -67.6 / -10.8 ps | `make check-flat-timing` |
-| partition utilization | 54% | 54.2% placed, 56.8% routed | runs/2026-12-20-bank-route-1.rst |
+| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +67.0 / +16.9 ps | signoff, runs/2026-12-21-signoff-2.rst |
+| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +8.9 / +9.5 ps (hold +2.0 ps at SS) | signoff, runs/2026-12-21-signoff-2.rst |
+| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10 / 29 ps | signoff, runs/2026-12-21-signoff-2.rst |
+| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 37.9 / 130.7 ps (23 of 4,511 top clock pins over) | signoff, runs/2026-12-21-signoff-2.rst |
+| flat timing across both levels, setup / hold, every mode | 0 ps | +1.9 / +9.5 ps | `make check-flat-timing`, runs/2026-12-21-signoff-2.rst |
+| partition utilization | 54% | 56.8% routed | signoff, runs/2026-12-21-signoff-2.rst |
 | channels between partitions | 10 um at most | 9.99 um | runs/2026-12-20-top-place-2.rst |
-| SLVT share | 32% | 13.6% in the bank, 0% at the top, 10.0% in all | `make check-design` |
-| static IR drop, bank / top | 0.4% / 2.0% | 0.61% VDD, 1.01% VSS / 6.10% VDD, 4.79% VSS | signoff |
-| workload power, bank / top with the banks | | 28.5 / 146 mW | signoff |
+| SLVT share | 32% | 13.5% in the bank, 0% at the top, 10.1% in all | `make check-design`, runs/2026-12-21-signoff-2.rst |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.254% VDD, 0.408% VSS / 1.85% VDD, 1.81% VSS | signoff, runs/2026-12-21-signoff-2.rst |
+| workload power, bank / top with the banks | | 28.5 / 144.4 mW | signoff, runs/2026-12-21-signoff-2.rst |
 | scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the final netlists | runs/2026-12-21-scan-shift.txt |
-| routing violations, bank / top | 0 | 2 / 3 shorts | signoff |
+| routing violations and LVS shorts, bank / top | 0 | 0 / 0 | signoff, runs/2026-12-21-signoff-2.rst |
 
 ## Test command
 
@@ -51,14 +54,15 @@ is the project's own script.
 
 runs `signoff run ... --only lock,design,bench` for both levels: the lock check, the design description and the
 twelve runs of the top testbench on the RTL (the bank is tested where it stands, in all four copies). CI runs
-`.ci/run`, which adds coverage and mutants, the bank's flow through placement with its placed-design, floorplan and
-scan-chain checks and `signoff run --early`, the bank's placed views, and the top's synthesis with `--early` on its
-netlist.
+`.ci/run`, which adds coverage and mutants at both levels, the bank's flow through placement with its placed-design,
+floorplan and scan-chain checks and `signoff run --early`, the bank's placed views, and the top's synthesis with
+`--early` on its netlist.
 
-`make signoff` rebuilds both levels to GDS (`make handoff`), runs `signoff run` on the bank and then the top, and then
-the project's own scripts. It runs outside CI: in the runs recorded in runs/, the bank took about two hours to GDS
-on six threads with the machine shared, the top one hour from placement on eight, and the two sign-off runs 13 and
-35 minutes.
+`make signoff` rebuilds both levels to GDS (`make handoff`), runs `signoff run --record` on the bank and then the
+top, and then the project's own scripts. It runs outside CI. From a clean checkout it took five hours here
+(runs/2026-12-21-signoff-2.rst): the bank to its views in 2 h 20 min on six threads with the machine shared, the top
+in 1 h 35 min (four threads to placement, eight after), the two sign-off runs 17 and 31 minutes, and the scripts
+about 20 minutes.
 
 Other targets:
 
