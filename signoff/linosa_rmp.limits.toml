@@ -84,3 +84,7 @@ max = 7
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+[[goal]]
+figure = "die_area_um2"
+max = 81300
