@@ -3,7 +3,7 @@ CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks
 
 # final databases of the flow, and the netlists and parasitics that sign-off extracts from them
 CHECK_TOP_DB ?= $(CHECKS_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base/6_final.odb
-CHECK_BANK_DB ?= $(CHECKS_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb
+CHECK_BANK_DB ?= $(CHECKS_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.odb
 CHECK_BANK_VIEWS ?= $(CHECKS_ROOT)/build/flow/rmp_bank/views
 CHECK_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/linosa_rmp
 CHECK_BANK_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/rmp_bank
@@ -12,9 +12,9 @@ CHECK_BANK_NETLIST ?= $(CHECK_BANK_SIGNOFF)/layout/final.v
 CHECK_TOP_PARASITICS ?= $(CHECK_TOP_SIGNOFF)/parasitics
 CHECK_BANK_PARASITICS ?= $(CHECK_BANK_SIGNOFF)/parasitics
 
-.PHONY: checks check-flat-timing check-design
+.PHONY: checks check-flat-timing check-design check-cells
 
-checks: check-flat-timing check-design
+checks: check-flat-timing check-design check-cells
 
 # setup and hold across the hierarchy, every mode at both corners
 check-flat-timing:
@@ -29,3 +29,10 @@ check-design:
 	  $(CHECK_TOP_DB) $(CHECK_BANK_DB) --bank-views=$(CHECK_BANK_VIEWS) \
 	  --top-parasitics=$(CHECK_TOP_PARASITICS) --bank-parasitics=$(CHECK_BANK_PARASITICS) \
 	  > $(CHECKS_OUT)/design.txt 2>&1; status=$$?; cat $(CHECKS_OUT)/design.txt; exit $$status
+
+# cells of each level by class, and the hold buffers by the endpoints that they serve
+check-cells:
+	mkdir -p $(CHECKS_OUT)
+	openroad -python -exit -no_splash -threads 2 $(CHECKS_ROOT)/scripts/cell_classes.py $(CHECK_BANK_DB) $(CHECK_TOP_DB) \
+	  --bank-netlist $(CHECKS_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v \
+	  > $(CHECKS_OUT)/cells.txt 2>&1; status=$$?; cat $(CHECKS_OUT)/cells.txt; exit $$status

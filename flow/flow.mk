@@ -1,6 +1,8 @@
 BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BANK_WORK = $(BANK_ROOT)/build/flow/rmp_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/rmp_bank/base
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/rmp_bank/eco
+BANK_ECO_REPORTS = $(BANK_WORK)/reports/asap7/rmp_bank/eco
 BANK_CONFIG = $(BANK_ROOT)/flow/bank/config.mk
 BANK_PLACED = $(BANK_WORK)/rmp_bank_placed.odb
 BANK_VIEWS = $(BANK_WORK)/views
@@ -13,7 +15,7 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
   WORK_HOME=$(BANK_WORK) NUM_CORES=6 DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-views-placed bank-timing \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-views-placed bank-timing \
   bank-check-floorplan bank-check-placed bank-early FORCE
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
@@ -57,13 +59,30 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_ROOT)/flow/common/
 # global and detailed routing, antenna repair and filler cells
 bank-route: $(BANK_RESULTS)/5_route.odb
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/4_cts.odb
-	$(BANK_ORFS) do-route
+	$(BANK_ORFS) do-route NUM_CORES=8
 
 # final database, extraction, netlist and GDS
 bank-final: $(BANK_RESULTS)/6_final.gds
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) do-finish
 	$(BANK_ORFS) do-gds
+
+# The closure ECO on the routed bank, as a flow variant of its own: repair against the bank's extraction, the changed
+# nets routed again, then the flow's final report, netlist, parasitics and GDS from the ECO database.
+bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
+$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/bank/eco.tcl
+	mkdir -p $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/eco.tcl RUN_LOG_NAME_STEM=eco NUM_CORES=8 \
+	  ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_SDC=$(BANK_ROOT)/flow/constraints/rmp_bank_func.sdc \
+	  ECO_RESULTS=$(BANK_ECO_RESULTS) ECO_REPORTS=$(BANK_ECO_REPORTS) \
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/5_route.sdc
+	cp $(BANK_RESULTS)/scan_chains.txt $(BANK_ECO_RESULTS)/scan_chains.txt
+	cat $(BANK_ECO_REPORTS)/eco.rpt
+
+$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_1_fill.odb
+	$(BANK_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(BANK_ORFS) FLOW_VARIANT=eco do-gds
 
 # legal cells and macros, every supply pin on a net, each supply net in one piece
 bank-check-placed: $(BANK_PLACED)
@@ -85,10 +104,10 @@ bank-views: $(BANK_VIEWS)/rmp_bank_slow.lib $(BANK_VIEWS)/rmp_bank_fast.lib $(BA
 bank-views-placed: $(BANK_VIEWS)/placed/rmp_bank_slow.lib $(BANK_VIEWS)/placed/rmp_bank_fast.lib \
   $(BANK_VIEWS)/placed/rmp_bank_typical.lib
 
-$(BANK_VIEWS)/rmp_bank_%.lib: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/bank/views.tcl
+$(BANK_VIEWS)/rmp_bank_%.lib: $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ROOT)/flow/bank/views.tcl
 	mkdir -p $(BANK_VIEWS)
-	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/views.tcl CORNERS=$* BANK_DATABASE=$(BANK_RESULTS)/6_final.odb \
-	  BANK_SPEF=$(BANK_RESULTS)/6_final.spef BANK_VIEWS=$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$*
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/views.tcl CORNERS=$* BANK_DATABASE=$(BANK_ECO_RESULTS)/6_final.odb \
+	  BANK_SPEF=$(BANK_ECO_RESULTS)/6_final.spef BANK_VIEWS=$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$*
 
 $(BANK_VIEWS)/placed/rmp_bank_%.lib: $(BANK_PLACED) $(BANK_ROOT)/flow/bank/views.tcl
 	mkdir -p $(BANK_VIEWS)/placed

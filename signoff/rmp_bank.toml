@@ -6,8 +6,8 @@ bank_synth = "build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v"
 
 [files]
 synth = "$bank_synth"
-odb = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb"
-gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
+odb = "build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.odb"
+gds = "build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.gds"
 
 # port budgets of the partition: inputs come from the top's router logic, outputs feed the
 # top's cycle-4 tracker decision, so the lookup result leaves the most time outside

@@ -60,9 +60,15 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
-# repair margins, in ps like the rest of the kit's timing
+# Repair margins, in ps like the rest of the kit's timing, and in percent for slew and capacitance. Against the
+# extraction of the first routed bank, the global-route estimate read hold slack up to 6.3 ps high at 1% of the
+# endpoints and load slew up to 1.31 times low at 1% of the pins (one fanout-70 net at 1.24 times). Hold keeps 12 ps,
+# the 6 ps spread and about 5 ps that a bank loses in flat timing at the top, and the ECO stage repairs what remains
+# on the extracted parasitics.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/pre_cts.tcl
