@@ -106,6 +106,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "rmp_bank"
 lef = "$bank_views/rmp_bank.lef"
-gds = "build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds"
+gds = "build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.gds"
 lib = { slow = "$bank_views/rmp_bank_slow.lib", fast = "$bank_views/rmp_bank_fast.lib", typical = "$bank_views/rmp_bank_typical.lib" }
 report = "build/signoff/rmp_bank/report.json"

@@ -66,7 +66,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# rst_n and trst_n assert asynchronously and are released through synchronizers, so they are bounded
-# to one clk period and have no hold check.
+# Both resets assert asynchronously and are bounded to one clk period. rst_n is released through a synchronizer;
+# trst_n reaches the TAP's flops directly and is released while tck is held low. Having no input delay, the ports
+# start no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n trst_n}]

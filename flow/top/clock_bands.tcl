@@ -113,6 +113,36 @@ set trunk_north [clock_bands::add_buffer clk_trunk_north $trunk_centre $centre_x
 set feeds [dict create east $trunk_east row_east $trunk_east west $trunk_west row_west $trunk_west \
   north $trunk_north column $trunk_centre south $trunk_root]
 
+# A band in a channel or along an edge (at most 20 um wide) is cut into segments of at most 60 um along its length,
+# each with a tap of its own. The column channel's
+# registers run 230 um up a 10-um channel, and its one tree hung 33 of them on a leaf 110 um long, whose slew reached
+# 130.7 ps at TT (limit 60 ps, signoff 2).
+set segment_length 60.0
+foreach band [dict keys $clock_bands::bands] {
+  set pins [dict get $clock_bands::bands $band]
+  set xs [lmap pin $pins {clock_bands::dbu [lindex [[$pin getInst] getLocation] 0]}]
+  set ys [lmap pin $pins {clock_bands::dbu [lindex [[$pin getInst] getLocation] 1]}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [expr {max($dx, $dy)}]
+  if {$length <= $segment_length || min($dx, $dy) > 20.0} {
+    continue
+  }
+  set segments [expr {int(ceil($length / $segment_length))}]
+  set coordinates [expr {$dy > $dx ? $ys : $xs}]
+  set low [tcl::mathfunc::min {*}$coordinates]
+  dict unset clock_bands::bands $band
+  foreach pin $pins coordinate $coordinates {
+    set index [expr {min($segments - 1, int(($coordinate - $low) * $segments / $length))}]
+    dict lappend clock_bands::bands ${band}_$index $pin
+    dict set clock_bands::band_of $pin ${band}_$index
+  }
+  for {set index 0} {$index < $segments} {incr index} {
+    dict set feeds ${band}_$index [dict get $feeds $band]
+  }
+  utl::info FLW 152 "clock band $band cut into $segments segments over [format %.1f $length] um"
+}
+
 # the banks' clock pins: one buffer for each row of banks, between its two pins
 set bank_rows [dict create]
 foreach pin $bank_pins {

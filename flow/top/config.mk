@@ -24,6 +24,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/rmp_bank_slow.lib $(REGFILE_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/rmp_bank_fast.lib $(REGFILE_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/rmp_bank_typical.lib $(REGFILE_LIBS)
 export ASAP7_USE_VT = LVT
 
 # synthesis
@@ -64,6 +65,8 @@ export SKIP_REPORT_METRICS ?= 1
 # Setup is repaired 15 ps past zero: the snoop ingress to tracker queue paths were repaired to zero against
 # global-route wires and then missed by 50 ps at sign-off (top route 1)
 export SETUP_SLACK_MARGIN = 15
+# Hold keeps 20 ps: against the extraction of the second top layout, the global-route estimate read hold slack up to
+# 17.7 ps high at 1% of the endpoints, on the long nets into the banks' test inputs
 export HOLD_SLACK_MARGIN = 20
 # Slew and load are repaired with a margin: against estimated wires the repair met the limits, and the extracted
 # top then had 89 pins over the 320 ps slew limit, by up to 44% on the router's long nets (top route 1)
@@ -84,6 +87,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final.tcl
 
 # final: the bank's own layout is merged, and the register files have none
-BANK_GDS ?= $(PROJECT_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.gds
+BANK_GDS ?= $(PROJECT_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.gds
 export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -82,12 +82,31 @@ array_x = snap(core[0] + west, site_width)
 array_y = snap(core[1] + south, row_height)
 east_x = snap(array_x + bank_width + channel, site_width)
 north_y = snap(array_y + bank_height + channel, row_height)
-bank_places = [(array_x, array_y, "R0"), (east_x, array_y, "MY"), (array_x, north_y, "R0"), (east_x, north_y, "MY")]
-for inst, (x, y, orient) in zip(banks, bank_places):
-    design.evalTclString(f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} {y:.3f}}} "
-                         f"-orientation {orient}")
-channel_x = (array_x + bank_width, east_x)
-channel_y = (array_y + bank_height, north_y)
+
+# place_macro moves a macro onto its own grid, which widened the row channel to 10.032 um once: a channel over the
+# limit is narrowed by a site or a row and the banks placed again
+channel_limit = 10.0
+for attempt in range(4):
+    bank_places = [(array_x, array_y, "R0"), (east_x, array_y, "MY"), (array_x, north_y, "R0"),
+                   (east_x, north_y, "MY")]
+    for inst, (x, y, orient) in zip(banks, bank_places):
+        inst.setPlacementStatus("UNPLACED")
+        design.evalTclString(f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} {y:.3f}}} "
+                             f"-orientation {orient}")
+    boxes = [inst.getBBox() for inst in banks]
+    channel_x = (um(boxes[0].xMax()), um(boxes[1].xMin()))
+    channel_y = (um(boxes[0].yMax()), um(boxes[2].yMin()))
+    if channel_x[1] - channel_x[0] <= channel_limit and channel_y[1] - channel_y[0] <= channel_limit:
+        break
+    if channel_x[1] - channel_x[0] > channel_limit:
+        east_x -= site_width
+    if channel_y[1] - channel_y[0] > channel_limit:
+        north_y -= row_height
+else:
+    sys.exit(f"floorplan: channels of {channel_x[1] - channel_x[0]:.3f} and {channel_y[1] - channel_y[0]:.3f} um, "
+             f"limit {channel_limit} um")
+print(f"channels {channel_x[1] - channel_x[0]:.3f} um between columns, {channel_y[1] - channel_y[0]:.3f} um "
+      f"between rows")
 
 # register files at the east edge, pins on their west edge toward the logic
 regfile_x = snap(core[2] - regfile_width - 0.5, site_width)
