@@ -1,22 +1,30 @@
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF = $(SIGNOFF_ROOT)/build/handoff
-HANDOFF_BANK_RESULTS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base
+HANDOFF_BANK_RESULTS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco
 HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base
 HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 
 .PHONY: handoff signoff signoff-bank signoff-top signoff-scripts
 
-# views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the pin order
-handoff: bank-final bank-views top-final top-power-sources
+# Views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order.
+# The kit's extraction rules have one corner, so the three SPEF files hold the same extraction. The Liberty views get
+# their supply pins as pg_pins on the way.
+handoff: bank-eco bank-views top-final top-views top-power-sources
 	mkdir -p $(HANDOFF)/rmp_bank $(HANDOFF)/linosa_rmp
 	cp $(HANDOFF_BANK_RESULTS)/6_final.gds $(HANDOFF)/rmp_bank/rmp_bank.gds
 	cp $(HANDOFF_BANK_RESULTS)/6_final.v $(HANDOFF)/rmp_bank/rmp_bank.v
-	cp $(HANDOFF_BANK_RESULTS)/6_final.spef $(HANDOFF)/rmp_bank/rmp_bank.spef
-	cp $(HANDOFF_BANK_VIEWS)/rmp_bank.lef $(HANDOFF_BANK_VIEWS)/rmp_bank_*.lib $(HANDOFF)/rmp_bank/
+	for corner in slow fast typical; do cp $(HANDOFF_BANK_RESULTS)/6_final.spef $(HANDOFF)/rmp_bank/rmp_bank_$$corner.spef; done
+	cp $(HANDOFF_BANK_VIEWS)/rmp_bank.lef $(HANDOFF_BANK_RESULTS)/scan_chains.txt $(HANDOFF)/rmp_bank/
+	for corner in slow fast typical; do $(or $(PYTHON_EXE),python3) $(SIGNOFF_ROOT)/scripts/liberty_pg_pins.py \
+	  $(HANDOFF_BANK_VIEWS)/rmp_bank_$$corner.lib $(HANDOFF)/rmp_bank/rmp_bank_$$corner.lib || exit 1; done
 	cp $(SIGNOFF_ROOT)/flow/constraints/rmp_bank_*.sdc $(SIGNOFF_ROOT)/flow/bank/pin_order.txt $(HANDOFF)/rmp_bank/
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/linosa_rmp/linosa_rmp.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/linosa_rmp/linosa_rmp.v
-	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF)/linosa_rmp/linosa_rmp.spef
+	for corner in slow fast typical; do cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF)/linosa_rmp/linosa_rmp_$$corner.spef; done
+	cp $(SIGNOFF_ROOT)/build/flow/linosa_rmp/views/linosa_rmp.lef $(HANDOFF_TOP_RESULTS)/scan_chains.txt $(HANDOFF)/linosa_rmp/
+	for corner in slow fast typical; do $(or $(PYTHON_EXE),python3) $(SIGNOFF_ROOT)/scripts/liberty_pg_pins.py \
+	  $(SIGNOFF_ROOT)/build/flow/linosa_rmp/views/linosa_rmp_$$corner.lib $(HANDOFF)/linosa_rmp/linosa_rmp_$$corner.lib \
+	  || exit 1; done
 	cp $(SIGNOFF_ROOT)/flow/constraints/linosa_rmp_*.sdc $(HANDOFF)/linosa_rmp/
 
 # The whole sign-off: the command on each level, the partition first, then the project's own scripts. Every step
@@ -43,5 +51,6 @@ signoff-scripts:
 	$(MAKE) scan-check-top SCAN_BANK_DB=$(HANDOFF_BANK_RESULTS)/6_final.odb \
 	  SCAN_TOP_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) mbist-joined || status=1; \
 	$(MAKE) fourstate || status=1; \
 	exit $$status

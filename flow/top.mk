@@ -13,7 +13,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT
 TOP_FLOW_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
+.PHONY: top-views top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -47,6 +47,14 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_FLOW_ROUTE) finish
+
+# the top's own LEF and Liberty views for the chip, one corner a session
+TOP_VIEWS = $(TOP_WORK)/views
+top-views: $(TOP_VIEWS)/linosa_rmp_slow.lib $(TOP_VIEWS)/linosa_rmp_fast.lib $(TOP_VIEWS)/linosa_rmp_typical.lib
+$(TOP_VIEWS)/linosa_rmp_%.lib: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/views.tcl CORNERS=$* TOP_DATABASE=$(TOP_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$*
 
 # setup and hold in each mode at both corners
 top-timing:
