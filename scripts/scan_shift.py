@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--out", required=True, help="result file")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--break-chain", type=int, metavar="CHAIN",
+                        help="tie the lockup latch input of one chain low in a copy of the top's netlist")
     args = parser.parse_args()
 
     for path in (args.top, args.partition, args.chains):
@@ -76,9 +78,22 @@ def main():
     lengths = chain_lengths(args.chains)
     work = Path(args.work).resolve()
 
+    # The broken copy shows that the flush fails a chain whose top segment no longer reaches its bank chain.
+    top = Path(args.top).resolve()
+    if args.break_chain is not None:
+        if args.break_chain not in lengths:
+            fail(f"no chain {args.break_chain} to break")
+        latch = rf"(\bscan_lockup_{args.break_chain} \([^;]*?\.D\()[^)]*(\))"
+        text, cuts = re.subn(latch, r"\g<1>1'b0\2", top.read_text(), count=1)
+        if cuts != 1:
+            fail(f"no lockup latch scan_lockup_{args.break_chain} in {top}")
+        work.mkdir(parents=True, exist_ok=True)
+        top = work / f"{top.stem}_broken_chain_{args.break_chain}.v"
+        top.write_text(text)
+
     # build
     sources = cell_models(work) + [ROOT / model for model in MACRO_MODELS]
-    sources += [Path(args.partition).resolve(), Path(args.top).resolve(), ROOT / "scripts/scan_shift_tb.sv"]
+    sources += [Path(args.partition).resolve(), top, ROOT / "scripts/scan_shift_tb.sv"]
     build = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--build-jobs", str(THREADS),
              "--top-module", "scan_shift_tb", "--Mdir", str(work / "obj"), "-o", "scan_shift",
              "--timescale", "1ns/10ps", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -110,6 +125,8 @@ def main():
     lines = [
         "scan shift simulation of linosa_rmp with four rmp_bank netlists",
         f"netlists: {args.top}, {args.partition}",
+        *([f"broken: chain {args.break_chain}, scan_lockup_{args.break_chain} D tied low"]
+          if args.break_chain is not None else []),
         f"shift: scan_en = 1, scan_mode = 1, trst_n = 0, rst_n released after 2 cycles, clk 100 MHz, "
         f"random start (seed {args.seed})",
         f"pattern: 0011 until every chain is full, then a single 1 on chain i in cycle "
