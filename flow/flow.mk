@@ -70,9 +70,9 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 # The closure ECO on the routed bank, as a flow variant of its own: repair against the bank's extraction, the changed
 # nets routed again, then the flow's final report, netlist, parasitics and GDS from the ECO database.
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
-$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/bank/eco.tcl
+$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/common/eco.tcl
 	mkdir -p $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
-	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/bank/eco.tcl RUN_LOG_NAME_STEM=eco NUM_CORES=8 \
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco NUM_CORES=8 \
 	  ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_SDC=$(BANK_ROOT)/flow/constraints/rmp_bank_func.sdc \
 	  ECO_RESULTS=$(BANK_ECO_RESULTS) ECO_REPORTS=$(BANK_ECO_REPORTS) \
 	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5

@@ -1,11 +1,11 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_BANK_RESULTS = $(SCAN_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco
-SCAN_TOP_RESULTS = $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base
+SCAN_TOP_RESULTS = $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco
 SCAN_OPENROAD_PYTHON = openroad -python -exit -no_splash -threads 4
 
 # chains are checked on the placed databases unless told otherwise
 SCAN_BANK_DB ?= $(SCAN_ROOT)/build/flow/rmp_bank/rmp_bank_placed.odb
-SCAN_TOP_DB ?= $(SCAN_TOP_RESULTS)/3_6_place_repair_timing.odb
+SCAN_TOP_DB ?= $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base/3_6_place_repair_timing.odb
 
 # the shift simulation runs on the final netlists
 SCAN_BANK_NETLIST ?= $(SCAN_BANK_RESULTS)/6_final.v

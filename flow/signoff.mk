@@ -1,7 +1,7 @@
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF = $(SIGNOFF_ROOT)/build/handoff
 HANDOFF_BANK_RESULTS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco
-HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base
+HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco
 HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 
 .PHONY: handoff signoff signoff-bank signoff-top signoff-scripts
@@ -9,7 +9,7 @@ HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 # Views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order.
 # The kit's extraction rules have one corner, so the three SPEF files hold the same extraction. The Liberty views get
 # their supply pins as pg_pins on the way.
-handoff: bank-eco bank-views top-final top-views top-power-sources
+handoff: bank-eco bank-views top-eco top-views top-power-sources
 	mkdir -p $(HANDOFF)/rmp_bank $(HANDOFF)/linosa_rmp
 	cp $(HANDOFF_BANK_RESULTS)/6_final.gds $(HANDOFF)/rmp_bank/rmp_bank.gds
 	cp $(HANDOFF_BANK_RESULTS)/6_final.v $(HANDOFF)/rmp_bank/rmp_bank.v

@@ -3,6 +3,8 @@ TOP_ROOT := $(abspath $(dir $(TOP_MK))/..)
 TOP_WORK ?= $(TOP_ROOT)/build/flow/linosa_rmp
 TOP_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/linosa_rmp/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/linosa_rmp/eco
 BANK_VIEWS ?= $(TOP_ROOT)/build/flow/rmp_bank/views
 
 # DFFHQx4 has no scan twin; the platform resets DONT_USE_CELLS unless it comes from the command line
@@ -13,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT
 TOP_FLOW_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-views top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
+.PHONY: top-eco top-views top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -48,13 +50,30 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW_ROUTE) finish
 
+# The closure ECO on the routed top, as the bank's: repair against the top's extraction, the changed nets routed
+# again, then the final report, netlist, extraction and GDS of the ECO database.
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	$(TOP_FLOW_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_ROOT)/flow/constraints/linosa_rmp_func.sdc \
+	  ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+	cat $(TOP_ECO_REPORTS)/eco.rpt
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco do-gds
+
 # the top's own LEF and Liberty views for the chip, one corner a session
 TOP_VIEWS = $(TOP_WORK)/views
 top-views: $(TOP_VIEWS)/linosa_rmp_slow.lib $(TOP_VIEWS)/linosa_rmp_fast.lib $(TOP_VIEWS)/linosa_rmp_typical.lib
-$(TOP_VIEWS)/linosa_rmp_%.lib: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl
+$(TOP_VIEWS)/linosa_rmp_%.lib: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl
 	mkdir -p $(TOP_VIEWS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/views.tcl CORNERS=$* TOP_DATABASE=$(TOP_RESULTS)/6_final.odb \
-	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$*
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/views.tcl CORNERS=$* TOP_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$*
 
 # setup and hold in each mode at both corners
 top-timing:

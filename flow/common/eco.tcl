@@ -1,10 +1,9 @@
-# Closure ECO on the routed bank: slew, load and hold repaired against the bank's own extraction, then the changed
+# Closure ECO on a routed level: slew, load and hold repaired against the level's own extraction, then the changed
 # nets routed again. Unchanged cells hold their places.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,20 +15,24 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set report $::env(ECO_REPORTS)/eco.rpt
 close [open $report w]
 
-# The technology has no cut resistance, which the platform's RC file gives in kohm, so the flow's own extraction
-# leaves the vias out.
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
+# The extraction runs in a session of its own on a written database. Extraction reorders the wires of the database
+# it runs in, and the GDS streamed from a reordered database lost three short M2 segments (closure 1).
+proc eco_extract {database spef} {
+  set script [file rootname $spef].tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  # the technology has no cut resistance, which the platform's RC file gives in kohm
+  puts $file {set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]}
+  puts $file {foreach line [split [read $rc_file] \n] {
   if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohm]} {
-    [$tech findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
   }
-}
-close $rc_file
-
-proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+}}
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_splash -exit -threads $::env(NUM_CORES) $script >& [file rootname $spef].log
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
@@ -50,7 +53,7 @@ proc eco_figures {path stage} {
   }
 }
 
-eco_extract $::env(ECO_REPORTS)/eco_input.spef
+eco_extract $::env(ECO_INPUT) $::env(ECO_REPORTS)/eco_input.spef
 eco_figures $report input
 report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_input_violators.rpt
 
@@ -97,9 +100,10 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The router takes every net's guide from the database and routes each net again, over the old wires too, so a
-# routed ECO clears the signal wires and keeps the guides. The guides of changed nets are updated by the
-# incremental global route.
+# A routed ECO clears every signal wire and keeps the guides, which the incremental global route updates for the
+# changed nets. Clearing only the changed nets' wires, with the other nets' guides removed so that the router leaves
+# them alone, stopped on a pin of an untouched net without an access point (DRT-1231, closure 1).
+global_route -end_incremental
 set nets 0
 if {[llength $changed] > 0} {
   foreach net [$block getNets] {
@@ -112,7 +116,6 @@ if {[llength $changed] > 0} {
 set file [open $report a]
 puts $file "changed cells [llength $changed], nets routed again $nets"
 close $file
-global_route -end_incremental
 
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5]
@@ -126,10 +129,10 @@ filler_placement [dict keys $filler_masters]
 global_connect
 check_placement -verbose
 
-# the RC file, then the extraction, as the final report will make it
-eco_extract $::env(ECO_REPORTS)/eco_output.spef
-eco_figures $report output
-report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_output_violators.rpt
-
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+
+# the figures of the written database
+eco_extract $::env(ECO_RESULTS)/6_1_fill.odb $::env(ECO_REPORTS)/eco_output.spef
+eco_figures $report output
+report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_output_violators.rpt
