@@ -1,67 +1,314 @@
-Integration notes
-=================
+Linosa-RMP integration
+======================
 
-``linosa_rmp`` is delivered as a hard block for ASAP7 with GDS, LEF, Liberty for the slow, typical and fast corners,
-the final netlist, SPEF and SDC for each mode. It contains four instances of the hardened partition ``rmp_bank``,
-which is delivered with the same views.
+``linosa_rmp`` is delivered to chip integration as a hard block for ASAP7, 306.504 x 265.140 um, with one clock
+domain on ``clk`` at 1.0 GHz and a TAP domain on ``tck``. It contains four instances of the hardened partition
+``rmp_bank`` (124.848 x 114.480 um) and two register-file macros. The top places the banks in a 2 x 2 array with
+``u_bank1`` and ``u_bank3`` mirrored (MY), so that every bank's pin edge faces the centre channel. Both levels are
+handed over with their own views, and the bank's views are those the top was built and timed with.
+
+The figures below come from the second whole sign-off run (signoff 2, runs/2026-12-21-signoff-2.rst). Neither level
+is signed off in that run. The bank is open on its static drop on VSS and on 34 pins over the slew limit, and the top
+is open on the clock slew of one leaf net and on the bank's verdict. Figures that change from run to run are given in
+tables, each of which names its run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to ``build/handoff/<level>/``. The Liberty views are written from
+the routed database and its extraction with propagated clocks, one corner a session, with no driving cell on the
+clock and no port constraint. The slow, typical and fast corners are 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at
+0 C. The kit has one set of extraction rules, so one extraction stands for every corner.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - written by
+   * - layout
+     - ``<level>.gds``
+     - all
+     - the flow's final stage (``make bank-eco`` for the bank, ``make top-final`` for the top, which merges the
+       bank's GDS)
+   * - netlist
+     - ``<level>.v``
+     - all
+     - the flow's final stage, without physical-only cells
+   * - parasitics
+     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - one OpenRCX extraction, copied once per corner
+     - the flow's final stage
+   * - abstract
+     - ``<level>.lef``
+     - all
+     - ``make bank-views`` (flow/bank/views.tcl), ``make top-views`` (flow/top/views.tcl), with
+       ``write_abstract_lef -bloat_occupied_layers``
+   * - timing model
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - slow, typical, fast
+     - the same steps, with ``write_timing_model``; ``make handoff`` turns the supply pins into ``pg_pin`` groups
+       under a ``voltage_map`` (scripts/liberty_pg_pins.py), as the view lists them as plain inputs
+   * - constraints
+     - ``<level>_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - modes ``func``, ``mbist``, ``shift``
+     - copied from flow/constraints/
+   * - pin order, bank only
+     - ``pin_order.txt``
+     - all
+     - flow/common/floorplan.py during ``make bank-floorplan``
+   * - scan chain lists
+     - ``scan_chains.txt``
+     - ``shift``
+     - flow/common/scan_stitch.tcl at global placement (see Linosa-RMP test modes, section Scan chains)
+
+Signoff 2 handed over fewer views. The bank came from its routed database without the ECO stage, each level had one
+SPEF file (``<level>.spef``), and the top had no LEF and no Liberty. The bank's LEF and Liberty of signoff 2 were read
+against its database (runs/2026-12-21-views-read.rst).
+
+Every SDC sources ``sdc.tcl`` of the sign-off command, which provides ``at_mean_arrival``. That procedure measures the
+clock arrival at the block's registers in the loaded design, so the SDCs can be read only with the database, or the
+netlist and its parasitics, loaded and with the command installed. Elsewhere the port delays must be entered against the
+insertion delays in `Clock at the ports`_.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.0 GHz in functional use and in MBIST, and at 100 MHz in scan shift. ``tck`` runs at up to 50 MHz
-and has no phase relation to ``clk``. ``rst_n`` and ``trst_n`` may assert at any time. ``rst_n`` must stay low for at
-least two ``clk`` cycles. After ``rst_n`` rises, the block raises its ingress readies within 270 cycles, once every
-bank has cleared its tag words. ``trst_n`` touches only the TAP, and it can be tied low in functional use.
+and has no phase relation to ``clk``. The constraints use 30 ps of setup and 8 ps of hold uncertainty on both clocks,
+5% derate on cells and nets and 10% on the SRAM and register-file macros.
+
+``rst_n`` asserts asynchronously and may assert at any time. It must stay low for at least two ``clk`` cycles. After
+it rises, ``req_ready``, ``ntc_ready`` and ``snp_ready`` rise at the 261st rising edge of ``clk`` after the one that
+samples ``rst_n`` high (Linosa-RMP interface, section Reset), within the 270 cycles that integration allows.
+``trst_n`` resets only the TAP and can be tied low in functional use. It must be released while ``tck`` is low.
+Both resets are bounded to 1.0 ns from the pin to their synchronizer or TAP flops, with no hold check. Inside the
+block, the banks' ``rst_n`` and ``bist_rst_n`` are synchronous and active low. They leave registers of the top and are
+timed as data.
 
 Port timing
 -----------
 
-.. list-table::
+Port budgets are external delays, as ``set_input_delay`` and ``set_output_delay``, counted from the mean arrival of
+the clock at the block's registers. Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load, and
+every minimum delay is 0 ps.
+
+.. list-table:: Port budgets of ``linosa_rmp``, maximum delay outside the block
    :header-rows: 1
 
-   * - group
-     - edge
-     - outside delay, input and output
-   * - ``req``, ``rsp``
-     - south
+   * - ports
+     - edge, layer
+     - ``func``, ``mbist``
+     - ``shift``
+   * - ``req_valid``, ``req_data``, ``rsp_ready`` in, ``req_ready``, ``rsp_valid``, ``rsp_data`` out
+     - south, M5
      - 650 ps
-   * - ``ntc``, ``snp``
-     - north
+     - 3.0 ns
+   * - ``ntc_valid``, ``ntc_data``, ``snp_valid``, ``snp_data`` in, ``ntc_ready``, ``snp_ready`` out
+     - north, M5
      - 450 ps
-   * - ``erd``, ``erc``
-     - east
+     - 3.0 ns
+   * - ``erd_ready``, ``erc_ready`` in, ``erd_valid``, ``erd_data``, ``erc_valid``, ``erc_data`` out
+     - east, M4
      - 450 ps
-   * - ``tms``, ``tdi``, ``tdo``
-     - west
-     - 25% of the ``tck`` period
-   * - ``scan_*`` and every port in scan shift
-     - west
-     - 30% of the shift period
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``
+     - west, M4
+     - 300 ps
+     - 3.0 ns
+   * - ``tms``, ``tdi``, ``tdo``, against ``tck``
+     - west, M4
+     - 5.0 ns
+     - 6.0 ns
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - clock, reset
+     - clock, reset
+   * - ``tck``, ``trst_n``, ``scan_en``, ``scan_mode``
+     - west, M4
+     - clock, reset, constant 0
+     - clock, reset, constant 1
 
-Delays count from the mean arrival of ``clk`` at the block's port registers. Ports are timed with a
-``BUFx2_ASAP7_75t_L`` driver and a 10 fF load. Ingress ports go straight into flops. The egress ``ready`` inputs
-(``rsp_ready``, ``erd_ready``, ``erc_ready``) drive the hold mux of their output register in the same cycle, so they
-are the only inputs with logic behind them.
+Ingress ports go straight into flops, and readies and egress outputs leave flops. The egress readies (``rsp_ready``,
+``erd_ready``, ``erc_ready``) drive the hold mux of their output register in the same cycle, so they are the only
+inputs with logic behind them. ``scan_en`` and ``scan_mode`` are constants in every mode and must change only while
+``clk`` is stopped.
+
+The bank's budgets follow from the top's paths (Linosa-RMP specification, section Timing budgets). Its inputs come
+from the router's cycle-1 logic, and its lookup result feeds the tracker's cycle-4 decision.
+
+.. list-table:: Port budgets of ``rmp_bank``, maximum delay outside the partition
+   :header-rows: 1
+
+   * - ports
+     - ``func``, ``mbist``
+     - ``shift``
+   * - ``rst_n``, ``bist_rst_n``, ``lkp_*``, ``ntc_*`` and ``bist_*`` inputs, ``scan_in``
+     - 600 ps
+     - 3.0 ns
+   * - ``lkp_result_valid``, ``lkp_hit``, ``lkp_cached``
+     - 750 ps
+     - 3.0 ns
+   * - ``ntc_credit``, ``init_done``, ``bist_fail``, ``scan_out``
+     - 600 ps
+     - 3.0 ns
+   * - ``scan_en``, ``scan_mode``
+     - constant 0
+     - constant 1
+
+Every functional input of the bank is registered at the boundary, and every output leaves a register. In the slow
+Liberty view of signoff 2 no input needs more than -6.6 ps of setup or 99.0 ps of hold, rise or fall, and the outputs
+follow ``clk`` by 310.4 to 426.1 ps at the smallest load. ``scan_en`` is the exception, with 1,000.7 ps of setup and
+161.6 ps of hold, because it fans out to every scan flop. It is a constant in every mode. ``scan_mode`` has no arc,
+because no cell reads it.
+
+Clock at the ports
+------------------
+
+The top's clock tree balances its own registers against the banks' registers. A bank counts from its ``clk`` pin
+plus its insertion delay, the mean of the minimum and maximum clock tree paths of its slow view. Chip integration
+must balance the block's ``clk`` pin in the same way, with the mean register arrival below as the block's insertion
+delay. The sign-off figures include the ``BUFx2_ASAP7_75t_L`` driver on the clock pin and are the mean of early and
+late arrival. The Liberty figures are taken from the pin with no driver and no derate.
+
+.. list-table:: Clock at the ports, signoff 2 (runs/2026-12-21-signoff-2.rst)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``rmp_bank``, mean arrival of ``clk`` at the registers (sign-off)
+     - 250.2 ps
+     - 187.4 ps
+     - 152.0 ps
+   * - ``rmp_bank``, port-register skew, 126 registers (sign-off, bar 50 ps)
+     - 10.2 ps
+     - 9.0 ps
+     - 8.1 ps
+   * - ``rmp_bank``, minimum and maximum clock tree path, rising (Liberty)
+     - 158.8, 228.3 ps
+     - 125.1, 177.3 ps
+     - 106.9, 148.4 ps
+   * - ``linosa_rmp``, mean arrival of ``clk`` at the registers (sign-off)
+     - 376.8 ps
+     - 297.4 ps
+     - 250.9 ps
+   * - ``linosa_rmp``, port-register skew on ``clk``, 383 registers (sign-off, bar 50 ps)
+     - 29.1 ps
+     - 18.2 ps
+     - 22.8 ps
+   * - ``linosa_rmp``, mean arrival of ``tck`` at the registers (sign-off)
+     - 73.6 ps
+     - 55.8 ps
+     - 45.6 ps
+   * - ``linosa_rmp``, port-register skew on ``tck``, 22 registers (sign-off, bar 1.0 ns)
+     - 14.3 ps
+     - 9.1 ps
+     - 7.0 ps
+
+The register skew at SS is 22.6 ps in the bank and 63.2 ps at the top. The worst clock slew at TT is 37.9 ps in the
+bank and 130.7 ps at the top, where 23 of 4,511 clock pins exceed the bar of 60 ps.
+
+The bank's minimum clock tree path is set by its five SRAM clock pins, which are clocked one buffer stage ahead of the
+registers. Its registers lie between 201.9 and 228.3 ps from the pin at SS. A trial timing view of the top, written
+from the layout of signoff 2, gave a clock tree path that ends at the banks' ``clk`` pins (189.1 ps at SS) and leaves
+out the banks' own trees, and its minimum path (228.8 ps) exceeded its maximum. The top's Liberty view is therefore no
+measure of its insertion delay. Both results are in runs/2026-12-21-views-read.rst.
+
+Physical
+--------
+
+The bank routes signals on M2 to M6 and carries its grid on M1, M2, M5 and M6. The top routes signals on M2 to M7
+and carries power alone on M8 and M9.
+
+All 132 signal pins of the bank are on its east edge on M4, 0.240 um deep and 0.024 um wide, at a pitch of 0.576 um
+in groups 2.16 um apart, from south to north lookup, MBIST, clock, reset, scan and notice (``pin_order.txt``). The
+bank's LEF obstructs M1 to M6 and the threshold-voltage layers over one rectangle, from (1.296, 0.211) to
+(124.848, 112.343) um in the bank's own coordinates. The rectangle reaches the east edge and covers the pin shapes on
+M4, and the top's router of signoff 2 reached every pin with no violation. A strip of 1.296 um on the west edge,
+2.137 um on the north edge and 0.211 um on the south edge is left free on every layer. The top of signoff 2 routes two
+nets on M2 and M3 in the north strip of ``u_bank1``, and no signal over a bank. M7 to M9 are free over the banks,
+and the top runs only its M7 supply pairs there (runs/2026-12-21-views-read.rst).
+
+The top's pins lie on all four edges, on M5 to the south and north and on M4 to the east and west. Its M8 and M9
+mesh covers the whole die, so the chip can route nothing over the block.
+
+Power
+-----
+
+The supply is VDD and VSS at 0.7 V nominal, with no power domains. The bank's supply pins are 21 horizontal M6 straps
+on each net, 0.288 um wide and 122.256 um long, at a pitch of 5.4 um, each VSS strap 0.384 um below its VDD strap.
+The top joins them with M7 pairs every 2.7 um. The top's supply pins are 49 vertical M9 straps on each net, 2.0 um
+wide and the full height of the die, VDD and VSS alternating 3.125 um apart. Bumps on a 50 um pitch, VDD and VSS in a
+checkerboard, land on the M9 straps.
+
+The specification's drop limit is 3% per rail at 1.25 times the workload's power, which is 2.4% at the workload's own
+power. The drops of the two levels add, so the limit is shared as 2.0% for the top and 0.4% for a bank (Linosa-RMP
+specification, section Power). The sign-off analysis is static at TT on the workload's power, with the top fed at
+seven points along each M9 strap of every bump and the bank fed at its M6 pins.
+
+.. list-table:: Static drop, signoff 2 (runs/2026-12-21-signoff-2.rst)
+   :header-rows: 1
+
+   * - level
+     - share
+     - power
+     - VDD
+     - VSS
+     - worst place
+   * - ``rmp_bank``
+     - 0.4%
+     - 28.5 mW
+     - 0.254%
+     - 0.408%, open
+     - ``clkbuf_sram_u_bitmap0_u_sram_clk``, beside the tag macro's halo
+   * - ``linosa_rmp``
+     - 2.0%
+     - 144.4 mW with the four banks
+     - 1.853%
+     - 1.809%
+     - ``u_payload/u_macro`` on the east edge
+   * - sum of the worst drops
+     - 2.4%
+     -
+     - 2.107%
+     - 2.217%
+     -
+
+Test
+----
+
+Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` and ``scan_mode``
+high and ``trst_n`` low. Every chain runs through a segment of top flops, a lockup latch and one chain of a bank.
+Memory BIST is started and read back through the TAP. The procedures, chain lists, TAP instructions and the fail map
+are given in Linosa-RMP test modes.
+
+In functional use ``scan_en`` and ``scan_mode`` must be tied low. ``trst_n`` can be tied low, and ``tck``, ``tms``
+and ``tdi`` are then ignored. ``tdo`` is driven low outside Shift-IR and Shift-DR, because the block has no
+three-state output.
 
 Traffic rules
 -------------
 
 The home agent must keep ``txn_id`` unique among its live transactions and send exactly one snoop outcome for each
 early read that a response reports, after it has taken that response. It may reuse a ``txn_id`` as soon as the
-outcome is sent: the block then answers busy for that ``txn_id`` until the cancel has been taken on ``erc``. The
-memory controller matches a cancel to an early read by ``txn_id`` alone. The full rules are in the interface
-document (doc/interface.rst).
+outcome is sent. The block then answers busy for that ``txn_id`` until the cancel has been taken on ``erc``. The
+memory controller matches a cancel to an early read by ``txn_id`` alone. The full rules are in Linosa-RMP interface.
 
-Test
-----
+Estimates and limitations
+-------------------------
 
-Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_mode`` high and ``scan_en`` high to shift.
-Every chain runs through a segment of top flops, a lockup latch and one chain of a bank. MBIST is started and read
-through the TAP as the interface document describes. The per-macro fail map is given there.
+The SRAM and register-file macros are ASAP7's abstract macros, with typical-only timing, a LEF and no layout.
 
-Power
------
-
-The block takes VDD and VSS from bumps on a 50 um pitch over M9, on a mesh of 2-um M8 and M9 straps, VDD and VSS
-alternating 3.125 um apart. The static
-drop budget is 2.0% for the top and 0.4% for each bank.
+- Setup and hold at SS and FF on every path to or from a macro rest on the typical tables with a 10% derate and are
+  estimates. The bank's Liberty views are not affected, because every bank port is registered.
+- Workload power and static drop rest on the macros' Liberty power and the specification's figures for them, and
+  are estimates.
+- The GDS holds no layout for the 22 macros. DRC sees their LEF pins only, and LVS traces metal to the cells' pins
+  without device extraction, because ASAP7 has no LVS deck.
+- One extraction serves every corner, so the SS and FF timing uses nominal wire parasitics.
+- The Liberty views declare ``VDD`` and ``VSS`` as signal inputs, not as ``pg_pin`` groups, and the netlists carry no
+  supply connections. The ``area`` of a Liberty view is the cell area (7,523 um2 for the bank), not the footprint
+  of its LEF.

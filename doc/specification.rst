@@ -408,6 +408,56 @@ In B1 the SRAM read takes about 240 ps at SS with the 10% derate, which leaves a
 compare, the bit select, the forwarding correction and the result register. The 16-entry region compare and the 64:1
 selects stay in B0, where the SRAM address path is short.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The bank's constraints contain no timing exception in any mode. The top's contain five in each mode, all of them on
+the crossings between ``clk`` and ``tck`` or on the two reset ports, and each mode's five cover the same endpoints.
+The table gives the line of each exception in the ``func``, ``mbist`` and ``shift`` SDC and the endpoints that it
+covers, counted with its own ``-from`` and ``-to`` points while the exceptions are held back, unconstrained paths
+included. No exception covers a clock-gate enable, a macro or partition pin or an output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - lines
+     - endpoints
+     - reason
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]``
+     - 69, 65, 47
+     - 23 register data pins (``u_tap/status_copy[22:1]`` and the first flop of ``u_tap/u_done_sync``)
+     - The clocks are asynchronous and every crossing passes a synchronizer or is qualified by a synchronized flag,
+       so the crossing is bounded to 1 ns with no hold check.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]``
+     - 70, 66, 48
+     - 3 register data pins (``u_mbist/algorithm[1:0]`` and the first flop of ``u_mbist/u_start_sync``)
+     - as above
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]``
+     - 71, 67, 49
+     - 23 register data pins, as for the first line
+     - as above
+   * - ``set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]``
+     - 72, 68, 50
+     - 3 register data pins, as for the second line
+     - as above
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]``
+     - 76, 72, 54
+     - 89 asynchronous reset pins (the two flops of ``u_reset_sync`` and 87 flops of ``u_tap``)
+     - Both resets assert asynchronously and are bounded to one ``clk`` period. ``rst_n`` is released through a
+       synchronizer. ``trst_n`` reaches the TAP's flops directly and is released while ``tck`` is held low
+       (Linosa-RMP test modes, section Test access port).
+
+The top has 15 exceptions over its three modes, which cover 141 endpoints in each mode and 423 in all. The signoff 2
+constraints also held a ``set_false_path -hold`` from the two reset ports in each mode. The ports have no input
+delay, so it removed no check in any mode, and it was taken out. Sign-off counts the ``set_case_analysis`` commands
+among its exceptions as well (8 at the top and 10 in the bank), so its signoff 2 figures were 26 exceptions and 690
+excepted endpoints at the top, with the reset line included.
+
+The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
+one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The
+script stops with an error when an exception line cannot be parsed.
+
 Size
 ----
 
@@ -431,17 +481,188 @@ The tracker costs about 455 cells an entry, and ``TRACKER_DEPTH`` is 35, the dep
 nearest to 105,000 cells at the first synthesis. The figures come from the ORFS synthesis of each level
 (runs/2026-12-20-cell-count.rst).
 
+The closure 1 layout (runs/2026-12-21-closure-1.rst) has 111,595 placed cells, 6.3% over the plan and inside the
+10% band that the design check holds it to. The table counts them by class on the final database of each level,
+with the bank taken four times in the whole design, and gives the whole design of signoff 2
+(runs/2026-12-21-signoff-2.rst) beside it. Cells that remain from synthesis are found by name in the synthesized
+netlist, and the flow's cells by the names that its steps give them. The classes add up to the cell count of the
+design check, which leaves out physical-only cells (taps, fillers and decaps), macros and partitions. The last three
+rows compare the layout with the synthesized netlist. Nearly all of the removed cells are synthesis buffers, and a
+resized cell has another drive strength or threshold voltage. ``scripts/cell_classes.py`` (``make check-cells``)
+produced the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - bank
+     - top
+     - all levels
+     - all levels, signoff 2
+   * - flops and clock gates
+     - 3,678
+     - 4,495
+     - 19,207
+     - 19,207
+   * - logic
+     - 14,360
+     - 18,493
+     - 75,933
+     - 75,933
+   * - clock tree
+     - 674
+     - 625
+     - 3,321
+     - 3,199
+   * - hold buffers
+     - 640
+     - 3,426
+     - 5,986
+     - 10,925
+   * - setup repair
+     - 0
+     - 5
+     - 5
+     - 15
+   * - slew and load repair
+     - 1,093
+     - 1,742
+     - 6,114
+     - 6,138
+   * - port buffers
+     - 122
+     - 253
+     - 741
+     - 741
+   * - scan port buffers
+     - 4
+     - 16
+     - 32
+     - 32
+   * - lockup latches
+     - 0
+     - 16
+     - 16
+     - 16
+   * - ties
+     - 0
+     - 240
+     - 240
+     - 240
+   * - placed cells
+     - 20,571
+     - 29,311
+     - 111,595
+     - 116,446
+   * - synthesized standard cells
+     - 19,980
+     - 25,319
+     - 105,239
+     - 105,239
+   * - removed since synthesis
+     - 1,942
+     - 2,331
+     - 10,099
+     - 10,099
+   * - resized since synthesis
+     - 3,790
+     - 4,673
+     - 19,833
+     - 19,829
+
+Hold buffers were most of the growth in signoff 2, and most of them served scan hops. A direct hop between two flops
+has about 26 to 30 ps of clock-to-output, against 8 ps of hold uncertainty, about 6 ps of hold time and the
+repair margin, which was 20 ps at both levels. Clock skew on the bank's buffered hops was within 10 ps, so the order
+of the chains was not the cause. The bank's margin is now 12 ps, from the measured spread between estimated and
+extracted hold slack (runs/2026-12-21-closure-1.rst), and its hold buffers fell from 1,882 to 640. The top keeps
+20 ps, because its estimate read up to 17.7 ps high on the long nets into the banks. At the bank boundary the input
+budgets take their minimum delay from the mean clock arrival of the bank's registers (138 ps), while the boundary
+registers are clocked at 159 to 162 ps, so each input needs about 45 to 55 ps of delay. At the top, 1,969 of 4,404 scan
+hops in signoff 2 crossed from one leaf net of the tree to another, and those hops took most of the top's scan-hop
+buffers.
+
+Each hold buffer is followed forward, through further hold buffers and any logic, to the pins that it serves. A
+scan hop ends at a flop's scan input or at a lockup latch, and a functional endpoint is any other register input.
+At the bank boundary a chain starts at an input port or ends at an output port of the bank, and at the top it
+starts or ends at a bank pin. A chain that starts or ends at a port of the top is counted under top ports. A buffer
+whose endpoints fall in two groups is counted once in the last row but one, and its endpoints are counted in their
+own groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold group
+     - bank buffers
+     - bank endpoints
+     - top buffers
+     - top endpoints
+     - all levels, buffers
+     - all levels, signoff 2
+   * - scan hop
+     - 170
+     - 169
+     - 2,868
+     - 2,669
+     - 3,548
+     - 7,742
+   * - SRAM or register file input
+     - 56
+     - 35
+     - 0
+     - 0
+     - 224
+     - 312
+   * - bank boundary
+     - 412
+     - 114
+     - 0
+     - 0
+     - 1,648
+     - 2,008
+   * - top ports
+     - 0
+     - 0
+     - 368
+     - 356
+     - 368
+     - 316
+   * - functional
+     - 0
+     - 0
+     - 168
+     - 86
+     - 168
+     - 124
+   * - more than one group
+     - 2
+     -
+     - 22
+     -
+     - 30
+     - 423
+   * - all
+     - 640
+     - 318
+     - 3,426
+     - 3,111
+     - 5,986
+     - 10,925
+
 Floorplan
 ---------
 
-The bank outline is derived from its synthesized area at 54% utilization (cells, taps and macros over the core) and
-came out at 124.9 x 114.5 um. The five SRAMs stand in three columns on the west side: bitmaps 2 and 3, bitmaps 0 and
+Utilization is the flow's core utilization at the floorplan: the synthesized area of the standard cells, with the
+growth that the scan flops bring, plus the macros, over the core area. The bank outline is derived from that area at
+54% and came out at 124.9 x 114.5 um. Placement, the clock tree and timing repair add cells, so the routed
+utilization that sign-off reports (placed cells and macros over the core, fillers left out) is higher. The README
+gives both figures. The five SRAMs stand in three columns on the west side: bitmaps 2 and 3, bitmaps 0 and
 1, then the tag SRAM beside the logic. Each column is mirrored so that its M4 pins, all on the macro's left edge,
 face east, with a pin-access gap beside it. All signal pins are on the east edge, grouped from south to north as
 lookup, MBIST, clock, reset, scan and notice. The pin order is written by the floorplan generator to
 flow/bank/pin_order.txt.
 
-At the top the four banks form a 2 x 2 array with 10 um channels: ``u_bank0`` south-west R0, ``u_bank1`` south-east
+At the top the four banks form a 2 x 2 array with channels of at most 10 um (9.99 um between the columns and 9.74 um
+between the rows, where the macro placer's grid allows no wider channel under the limit): ``u_bank0`` south-west R0, ``u_bank1`` south-east
 MY, ``u_bank2`` north-west R0 and ``u_bank3`` north-east MY, so every bank's pin edge faces the centre channel. The
 die is 306.5 x 265.1 um. The south band holds the request ingress, router, configuration and response egress beside
 the mesh pins. The east column holds the tracker, the payload SRAM at the middle of the array and the early-read

@@ -49,8 +49,8 @@ Modes
      - high, ``tck`` at up to 50 MHz
      - ``mbist``
 
-In functional use the readies rise at the 261st rising edge of ``clk`` after the edge that samples ``rst_n`` high, as
-the interface document describes. ``trst_n`` can be tied low, and ``tck``, ``tms`` and ``tdi`` are then ignored.
+In functional use the readies rise at the 261st rising edge of ``clk`` after the edge that samples ``rst_n`` high
+(Linosa-RMP interface, section Reset). ``trst_n`` can be tied low, and ``tck``, ``tms`` and ``tdi`` are then ignored.
 
 .. list-table:: Test pins
    :header-rows: 1
@@ -83,6 +83,9 @@ the interface document describes. ``trst_n`` can be tied low, and ``tck``, ``tms
      - in
      - TAP reset, active low and asynchronous, which touches nothing outside the TAP
 
+The test pins are on the west edge of the block on M4, apart from ``clk`` and ``rst_n``, which are on the south edge
+on M5.
+
 Test controls
 ~~~~~~~~~~~~~
 
@@ -112,9 +115,8 @@ top's clock branch and the bank's, and adds no shift cycle.
 
 Each bank chain holds 915 flops, 3,660 in each bank. The top's 4,404 scan flops are divided so that the chains are
 equal within one flop. Chains 0 to 3 hold 276 top flops and chains 4 to 15 hold 275. The mean length is 1,190.25
-flops, well within the specification's 10%. These figures are those written by the stitching after global placement
-of each level (``scan_chains.txt`` in the level's results folder). That file also lists every chain's flops in shift
-order, the lockup latch and the bank chain that follows it.
+flops, well within the specification's 10%. The figures are those of signoff 2 (runs/2026-12-21-signoff-2.rst), as
+the stitch wrote them at global placement and as ``make scan-check-top`` traced them in the final databases.
 
 Every scan flop is an ``SDFH`` cell, which has only a QN output, so each stage inverts the bit that it passes on. The
 lockup latch does not invert. A chain of odd length therefore delivers the inverse of the bit that entered it.
@@ -225,6 +227,32 @@ lockup latch does not invert. A chain of odd length therefore delivers the inver
      - 1,190
      - no
 
+Chain lists
+~~~~~~~~~~~
+
+The stitch step (flow/common/scan_stitch.tcl) writes each level's chain list at global placement, as
+``scan_chains.txt`` in the level's results folder. ``make bank-place`` writes
+``build/flow/rmp_bank/results/asap7/rmp_bank/base/scan_chains.txt``, which ``make bank-eco`` copies to the ``eco``
+folder beside it, and ``make top-place`` writes ``build/flow/linosa_rmp/results/asap7/linosa_rmp/base/scan_chains.txt``.
+``make handoff`` copies both lists to the hand-off folder of each level. Later stages keep the names, and
+every flop and latch in the lists of signoff 2 is found under the same name in that run's final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``chain`` *i* *scan input* *scan output* ``length`` *L*
+     - start of chain *i*, with *L* flops from input to output
+   * - ``flop`` *instance*
+     - one scan flop, in shift order from the scan input
+   * - ``lockup`` *instance*
+     - top only, the lockup latch after the top's segment
+   * - ``partition`` *bank* *bank scan input* *bank scan output* ``length`` 915
+     - top only, the bank chain that follows the latch, listed in the bank's own file
+   * - ``end``
+     - end of the chain
+
 Shift
 ~~~~~
 
@@ -242,6 +270,10 @@ Shift
 The functional outputs toggle while the chains shift and carry no meaning, and the functional inputs may be held at
 any value. The project's shift simulation holds them low and checks every chain with a flush: 0011 repeated until
 every chain is full, then a single 1 on each chain, expected back after *L* cycles with the polarity above.
+
+The shift mode is timed at 100 MHz at every corner. In signoff 2 it closed at the top with setup +324 ps at SS and
+hold +2.0 ps at SS and +9.5 ps at FF, and in the bank with setup +6.72 ns and hold +16.9 ps at FF. The flat timing
+across both levels, which includes the chains' crossings into the banks, held +9.54 ps of hold at FF in every mode.
 
 Capture
 ~~~~~~~
@@ -317,11 +349,11 @@ while ``tck`` is held low, so that no TAP register samples in the cycle of the r
      - 0
      - no effect
 
-The fields of ``MBIST_CTRL`` and ``MBIST_STATUS`` are given in the interface document. The identification code has
-version 1, part number 16'h5250 (the value of the ``ID`` configuration register) and manufacturer code 0. The status
-copy is loaded through a two-flop synchronizer on ``tck`` when ``done`` rises, and is cleared by a new start and by
-``trst_n``, never by ``rst_n``. A ``trst_n`` pulse while a test runs is therefore harmless, but a pulse after
-``done`` has risen loses the result until the next test.
+The fields of ``MBIST_CTRL`` and ``MBIST_STATUS`` are given in Linosa-RMP interface, section Test access port. The
+identification code has version 1, part number 16'h5250 (the value of the ``ID`` configuration register) and
+manufacturer code 0. The status copy is loaded through a two-flop synchronizer on ``tck`` when ``done`` rises, and is
+cleared by a new start and by ``trst_n``, never by ``rst_n``. A ``trst_n`` pulse while a test runs is therefore
+harmless, but a pulse after ``done`` has risen loses the result until the next test.
 
 Memory BIST
 -----------
@@ -329,9 +361,9 @@ Memory BIST
 The controller ``u_mbist`` runs word-oriented March C- and checkerboard tests on all 22 macros in parallel. It issues
 one operation a cycle at ``clk`` speed over addresses 0 to 255, and each collar applies it to its own macro, writing
 and comparing whole words. The collars of the register files ignore the addresses beyond their depth, 64 words for
-the payload and 128 for the backlog. The elements of both algorithms are listed in the specification, section MBIST,
-after DFT Design: MBIST Algorithm Test, section 2. The word-oriented form, with data backgrounds, follows Embedded
-Random Access Memory Test: Research and Simulation, abstract and chapter 4.
+the payload and 128 for the backlog. The elements of both algorithms are listed in Linosa-RMP specification, section
+MBIST, after DFT Design: MBIST Algorithm Test, section 2. The word-oriented form, with data backgrounds, follows
+Embedded Random Access Memory Test: Research and Simulation, abstract and chapter 4.
 
 ``algorithm`` 0 or 3 runs March C- on eight data backgrounds and then the checkerboard, 1 runs March C- alone and 2
 the checkerboard alone. The backgrounds come from the rule in the specification and read as follows.
@@ -396,16 +428,18 @@ Test time
 ~~~~~~~~~
 
 A full test takes 20,480 operation cycles of March C- and 1,024 of the checkerboard, and about 21,780 cycles from the
-Update-DR to ``done`` with the start synchronizer, the drain and the tag sweep (specification, section MBIST). The
-testbench measures from the Update-DR to the first capture that reads ``done`` as 1. It polls every six ``tck``
-cycles (120 ``clk`` cycles), so its figures can exceed the test itself by up to 120 cycles.
+Update-DR to ``done`` with the start synchronizer, the drain and the tag sweep (Linosa-RMP specification, section
+MBIST). The testbench measures from the Update-DR to the first capture that reads ``done`` as 1. It polls every six
+``tck`` cycles (120 ``clk`` cycles), so its figures can exceed the test itself by up to 120 cycles. The figures below
+come from the bench run ``test=mbist`` of signoff 2 on the RTL, and the same run on the final netlists of both
+levels, from four starts each, gave the same figures (runs/2026-12-21-signoff-2.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - ``algorithm``
      - test
-     - ``clk`` cycles, bench run ``mbist``
+     - ``clk`` cycles, signoff 2
    * - 0
      - March C- and checkerboard, started in mid-traffic
      - 21,910
@@ -463,8 +497,9 @@ cleared at the start of a test. The result is one bit per macro. The failing add
      - 21
      - 22
 
-Bit 0 of ``MBIST_STATUS`` is ``done``. Inside a bank the fail bits leave on ``bist_fail[4:0]``, with bit 0 for the
-tag SRAM and bits 1 to 4 for bitmap SRAMs 0 to 3.
+Bit 0 of ``MBIST_STATUS`` is ``done``. The register shifts least significant bit first, so the first bit shifted out
+on ``tdo`` is ``done``, followed by fail bits 0 to 21. Inside a bank the fail bits leave on ``bist_fail[4:0]``,
+with bit 0 for the tag SRAM and bits 1 to 4 for bitmap SRAMs 0 to 3.
 
 Bank partition
 --------------
@@ -479,5 +514,9 @@ Results on the final netlists
 -----------------------------
 
 The scan shift simulation through all 16 chains of the final netlists of both levels (``make scan-shift``) passed
-every chain (runs/2026-12-21-scan-shift.txt), and the MBIST run passed on each level's final netlist in 21,910
-cycles (runs/2026-12-21-gatesim-mbist.rst).
+every chain in signoff 2 (runs/2026-12-21-scan-shift.txt). The MBIST run passed on each level's final netlist in
+21,910 cycles in the first whole sign-off run (runs/2026-12-21-gatesim-mbist.rst) and again in signoff 2, from four
+starts each (runs/2026-12-21-signoff-2.rst), with the other level as RTL. On the joined final netlists of signoff 2
+(the top's with four copies of the bank's, ``make mbist-joined``), MBIST started through the TAP passed in 21,870
+cycles, and a stuck-at fault in one macro of each type was read back as exactly its own fail bit
+(runs/2026-12-21-joined-netlists.rst). These simulations have no cell delays.

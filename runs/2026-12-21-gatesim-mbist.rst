@@ -18,4 +18,5 @@ same figures)::
 
 The test takes 21,910 ``clk`` cycles against the limit of 25,000, as in the RTL run. The simulation has no cell
 delays, so it shows the function of the final netlists, not their timing. Both levels' final netlists were not
-simulated together in one run; the scan shift simulation (2026-12-21-scan-shift.txt) is the run that joins them.
+simulated together in one run here; the joined runs, scan shift and MBIST, are in 2026-12-21-scan-shift.txt and
+2026-12-21-joined-netlists.rst.

@@ -129,6 +129,26 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-21-signoff-2.rst
+   * - closure-1 (bank)
+     - ``rmp_bank``
+     - rebuilt from the tree in the working build, ECO routed again, whole sign-off (FAIL: routing, drc, lvs)
+     - +45.4
+     - 0
+     - +6.3
+     - 0
+     - 0 (11,653 markers in the written database)
+     - 124.85 x 114.48
+     - 2026-12-21-closure-1.rst
+   * - closure-1 (top)
+     - ``linosa_rmp``
+     - rebuilt from synthesis in the working build, whole sign-off (FAIL: electrical, macros, drc)
+     - +2.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-closure-1.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
 databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,

@@ -1,0 +1,136 @@
+Hand-off views read against their layouts
+==========================================
+
+The bank's LEF and its three Liberty views from signoff 2 (``build/handoff/rmp_bank/``, the same files as
+``build/flow/rmp_bank/views/``) were read against the bank's final database with scripts/read_views.py, in the clone
+of signoff 2::
+
+    openroad -python -exit -no_splash scripts/read_views.py \
+      build/flow/rmp_bank/results/asap7/rmp_bank/base/6_final.odb --lef build/handoff/rmp_bank/rmp_bank.lef \
+      --liberty build/handoff/rmp_bank/rmp_bank_slow.lib --liberty build/handoff/rmp_bank/rmp_bank_typical.lib \
+      --liberty build/handoff/rmp_bank/rmp_bank_fast.lib
+
+The LEF agrees with the layout. The three Liberty views agree with the database on every signal pin, the clock pin
+and every arc, but they declare the supply pins as signal inputs, so the script exits with status 1::
+
+    132 signal pins in the layout: 132 on M4 east
+    VDD: power, 21 shapes on M6 in the layout, 21 in the LEF
+    obstructions on M1, M2, M3, M4, M5, M6 and on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, which are not routing layers
+    layout occupies M1, M2, M3, M4, M5, M6
+    MISMATCH VDD: a signal pin (input) in the Liberty, a power pin in the database
+    MISMATCH VSS: a signal pin (input) in the Liberty, a ground pin in the database
+    clock pins clk in the Liberty, clk in the database
+    scan_mode: no arc expected (inputs that reach no register)
+    1 clock inputs, 1 inputs that reach no register, 115 inputs to registers, 15 outputs from registers
+    read_views: 6 mismatches
+
+.. list-table::
+   :header-rows: 1
+
+   * - compared
+     - hand-off views of signoff 2
+     - bad copies
+   * - LEF size against the die
+     - 124.848 x 114.480 um, equal
+     - equal
+   * - 132 signal pins, direction, layer, edge and shape
+     - all equal, M4 east
+     - ``lkp_hit`` on M5, 2 mismatches
+   * - supply pins
+     - 21 M6 straps on each net, equal
+     - equal
+   * - obstructed layers against occupied layers
+     - M1 to M6 both, layout metal inside the obstruction
+     - M6 obstruction removed, 2 mismatches
+   * - Liberty pins and directions
+     - 132 equal, ``VDD`` and ``VSS`` declared as inputs (2 mismatches a view)
+     - ``lkp_hit`` an input, 1 more mismatch
+   * - clock pin
+     - ``clk`` in both
+     - ``clock : true`` removed, 1 mismatch
+   * - arcs of the port registers
+     - 115 inputs with setup and hold to ``clk``, 15 outputs with a clock-to-output arc, ``scan_mode`` without arcs
+     - setup arc of ``lkp_valid`` removed, 1 mismatch
+   * - exit status
+     - 1 (6 mismatches), and 0 with the LEF alone
+     - 1 (9 mismatches)
+
+The bad copies were edited from the hand-off files in a scratch folder, and every change was reported.
+
+What the views carry
+--------------------
+
+The arcs of the three views, taking the larger of rise and fall and the smallest load for a delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup
+     - hold
+     - clock to output
+     - clock tree path, minimum and maximum
+   * - slow
+     - -57.3 to 1,000.7 ps
+     - 52.4 to 161.6 ps
+     - 310.4 to 426.1 ps
+     - 158.8, 228.3 ps
+   * - typical
+     - -59.0 to 710.7 ps
+     - 54.9 to 126.7 ps
+     - 230.3 to 308.6 ps
+     - 125.1, 177.3 ps
+   * - fast
+     - -59.2 to 582.7 ps
+     - 60.5 to 107.2 ps
+     - 185.2 to 245.9 ps
+     - 106.9, 148.4 ps
+
+The largest setup and hold times belong to ``scan_en``, which fans out to every scan flop. Without it the slow view
+needs at most -6.6 ps of setup and 99.0 ps of hold. The ``area`` of each view is 7,523.3 um2, the area of the cells
+and not the 14,292.6 um2 of the LEF. The area line has no semicolon, which OpenSTA accepts.
+
+An OpenSTA session on the bank's database and extraction at SS, with the clock alone as in the view step, placed the
+five SRAM clock pins at 163.6 to 174.7 ps and the 3,660 register clock pins at 201.9 to 228.3 ps (mean 216.5 ps). The
+minimum clock tree path of the view is therefore set by the SRAM clocks. With a ``BUFx2_ASAP7_75t_L`` driver on
+``clk``, as the sign-off constraints have it, the registers moved to 244.2 to 269.6 ps (mean 257.9 ps).
+
+The top's wiring of signoff 2 was read against the banks' obstructions, placed and mirrored as in the top. On M1 to
+M6 it meets an obstruction only where a wire ends on a bank pin on M4, and no signal wire crosses a bank on M7. Two
+nets of ``u_tracker`` run on M2 and M3 in the free strip along the north edge of ``u_bank1``.
+
+Not read
+--------
+
+Signoff 2 wrote no LEF and no Liberty for the top, so the top's views were not read. To try the script on the top,
+the commands of flow/top/views.tcl were run for the slow corner alone in a scratch session on the top's database and
+extraction of signoff 2, and the trial views were read with the banks' slow view and the kit's register-file views
+given as macro views (``--macro-liberty``). They agree with the database apart from the same supply pins::
+
+    285 signal pins in the layout: 84 on M4 east, 39 on M4 west, 68 on M5 north, 94 on M5 south
+    VDD: power, 49 shapes on M9 in the layout, 49 in the LEF
+    clock pins clk, tck in the Liberty, clk, tck in the database
+    2 clock inputs, 15 inputs that reach no register, 2 inputs to asynchronous resets, 147 inputs to registers,
+      119 outputs from registers
+    max_clock_tree_path, clk: 189.1 to 189.1 ps over 1 pins
+    min_clock_tree_path, clk: 228.8 to 228.8 ps over 1 pins
+    read_views: 2 mismatches
+
+The 15 inputs without arcs are the unread request and snoop fields and ``scan_mode``. The timing model writes the
+recovery and removal checks of ``rst_n`` and ``trst_n`` as setup and hold, and the script counts them alike. The
+trial view's clock tree path does not describe the top. Its maximum, 189.1 ps, is the arrival at the banks' ``clk``
+pins (183.9 to 189.1 ps in an OpenSTA session on the same database), while the top's own registers arrive at a mean
+of 365.9 ps in that session, and its minimum exceeds its maximum.
+
+The scan chain lists of signoff 2 were compared by name with that run's final netlists. All 4,420 flops and latches of
+the top's list and all 3,660 flops of the bank's list are found there.
+
+The GDS, netlists, SPEF and SDC were not read by the script. The hand-off SPEF of the bank has the same total wire
+capacitance (35.69 pF) and resistance as the extraction that sign-off timed.
+
+Open
+----
+
+The supply pins of both levels' Liberty views must become ``pg_pin`` groups, or be left out, in the view step
+(flow/bank/views.tcl, flow/top/views.tcl). The top's insertion delay for chip integration is taken from the sign-off
+figures until its view gives a clock tree path that reaches its registers.
