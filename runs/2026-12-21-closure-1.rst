@@ -199,6 +199,12 @@ obstructions had changed with the new buffer. In a clean ``make signoff`` the to
 ECO, so the LEF that it was made with is the bank's final one. Its DRC markers lie inside the merged bank. Its
 routing, LVS and drop passed.
 
+Flat timing across both levels (``make check-flat-timing``) passed, on the netlists and extractions of the two runs:
++2.91 ps setup at SS (``rsp_ready`` to ``u_rsp_queue/u_egress/port_data[9]``, a port path of the top) and +8.66 ps
+hold at FF. The thin boundary path of signoff 2 (+1.9 ps, bank output to ``u_config``) is gone; the worst path out
+of a bank is now +25.05 ps (``u_bank2/u_lookup.result_cached`` to ``u_tracker/sent_select[3]``). The design check
+counted 111,595 cells, 10.5% of them SLVT, and passed.
+
 The project's scripts on the closure 1 databases and netlists: the chain trace (16 chains of 1,190 and 1,191 flops,
 each through one lockup latch and one bank chain) and the shift simulation (16 of 16 chains flushed) passed, and so
 did the four-state simulation.

@@ -51,10 +51,10 @@ is the project's own script.
 | `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +2.7 / +13.4 ps (hold +11.7 ps at SS) | signoff, runs/2026-12-21-closure-1.rst |
 | port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10 / 34 ps | signoff, runs/2026-12-21-closure-1.rst |
 | clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 36.2 / 28.0 ps (130.7 ps at the top in signoff 2) | signoff, runs/2026-12-21-closure-1.rst |
-| flat timing across both levels, setup / hold, every mode | 0 ps | +1.9 / +9.5 ps | `make check-flat-timing`, runs/2026-12-21-signoff-2.rst |
+| flat timing across both levels, setup / hold, every mode | 0 ps | +2.9 / +8.7 ps; bank output to the tracker +25.1 ps (+1.9 ps to `u_config` in signoff 2) | `make check-flat-timing`, runs/2026-12-21-closure-1.rst |
 | partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed (56.8% in signoff 2) | runs/2026-12-21-closure-1.rst |
 | channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows (10.032 um in signoff 2) | runs/2026-12-21-closure-1.rst |
-| SLVT share | 32% | 13.5% in the bank, 0% at the top, 10.1% in all | `make check-design`, runs/2026-12-21-signoff-2.rst |
+| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.5% in all | `make check-design`, runs/2026-12-21-closure-1.rst |
 | static IR drop, bank / top | 0.4% / 2.0% | 0.184% VDD, 0.197% VSS / 1.866% (0.408% VSS in the bank in signoff 2); both levels together 2.06%, 2.58% at 1.25 times the workload power, against 3% | signoff, runs/2026-12-21-closure-1.rst |
 | workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff, runs/2026-12-21-closure-1.rst |
 | scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the final netlists of closure 1 and of signoff 2 | runs/2026-12-21-closure-1.rst, runs/2026-12-21-scan-shift.txt |
