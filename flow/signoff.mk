@@ -4,7 +4,7 @@ HANDOFF_BANK_RESULTS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/results/asap7/rmp_ban
 HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco
 HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 
-.PHONY: handoff signoff signoff-bank signoff-top signoff-scripts
+.PHONY: handoff signoff signoff-bank signoff-top signoff-scripts signoff-sims
 
 # Views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order.
 # The kit's extraction rules have one corner, so the three SPEF files hold the same extraction. The Liberty views get
@@ -27,13 +27,23 @@ handoff: bank-eco bank-views top-eco top-views top-power-sources
 	  || exit 1; done
 	cp $(SIGNOFF_ROOT)/flow/constraints/linosa_rmp_*.sdc $(HANDOFF)/linosa_rmp/
 
-# The whole sign-off: the command on each level, the partition first, then the project's own scripts. Every step
-# runs, and the target fails if any did.
-signoff: handoff
+# The whole sign-off: the command on each level, then the project's own scripts. Every step runs, and the target
+# fails if any did. Steps that read different results run side by side: the bank's run beside the top's flow, and
+# the simulations on the final netlists beside the top's run. The checks read the top's run, so they come after it.
+# Each background step writes its log under build/signoff, printed when it ends.
+SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff/logs
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) signoff-bank || status=1; \
+	$(MAKE) bank-eco bank-views || exit 1; \
+	$(MAKE) signoff-bank > $(SIGNOFF_LOGS)/signoff-bank.log 2>&1 & bank=$$!; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-sims > $(SIGNOFF_LOGS)/signoff-sims.log 2>&1 & sims=$$!; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) checks || status=1; \
+	wait $$bank || status=1; cat $(SIGNOFF_LOGS)/signoff-bank.log; \
+	wait $$sims || status=1; cat $(SIGNOFF_LOGS)/signoff-sims.log; \
 	exit $$status
 
 # A whole run records its main figures in runs/signoff.csv, which is committed with the layout that gave them.
@@ -45,9 +55,16 @@ signoff-bank:
 signoff-top:
 	cd $(SIGNOFF_ROOT) && signoff run signoff/linosa_rmp.toml $(SIGNOFF_RECORD)
 
+# the project's scripts alone, on results that are already built
 signoff-scripts:
 	status=0; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-sims || status=1; \
+	exit $$status
+
+# the chain trace and the simulations on the final databases and netlists
+signoff-sims:
+	status=0; \
 	$(MAKE) scan-check-top SCAN_BANK_DB=$(HANDOFF_BANK_RESULTS)/6_final.odb \
 	  SCAN_TOP_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-shift || status=1; \
