@@ -57,13 +57,27 @@ eco_extract $::env(ECO_INPUT) $::env(ECO_REPORTS)/eco_input.spef
 eco_figures $report input
 report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_input_violators.rpt
 
-# cells as routed
+# cells as routed, and each signal net's pins with their masters
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]:[[$inst getMaster] getName]:[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
 
-# the filler masters of the routed bank, for the refill
+# the filler masters of the routed level, for the refill
 set filler_masters {}
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} {
@@ -74,12 +88,17 @@ remove_fillers
 global_route -start_incremental
 
 # The extraction here is the one that sign-off times (the first routed bank read 34 slew violations, +67.0 ps of
-# setup and +16.0 ps of hold, against 34, +67.0 and +16.9 at sign-off), so slew and load take no margin: any change
-# costs a detailed route of the whole bank. Hold is repaired to a few ps, as the bank loses about 5 ps of hold inside
-# the top's flat timing.
+# setup and +16.0 ps of hold, against 34, +67.0 and +16.9 at sign-off), so slew and load take no margin. Hold is
+# repaired to a few ps, as the bank loses about 5 ps of hold inside the top's flat timing.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# Setup repair can stop on a net whose global route it can't read back (RSZ-0074, seen on a small test block whose
+# setup was missed); the stage then goes on with what it has, and the report says so.
+if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap} message]} {
+  set file [open $report a]
+  puts $file "setup repair stopped: $message"
+  close $file
+}
 
 # only new and resized cells move in legalization
 set changed {}
@@ -100,31 +119,74 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# A routed ECO clears every signal wire and keeps the guides, which the incremental global route updates for the
-# changed nets. Clearing only the changed nets' wires, with the other nets' guides removed so that the router leaves
-# them alone, stopped on a pin of an untouched net without an access point (DRT-1231, closure 1).
-global_route -end_incremental
-set nets 0
-if {[llength $changed] > 0} {
-  foreach net [$block getNets] {
+# The nets whose pins changed (new, resized, moved or removed cells) lose their wires and are routed again from
+# their new guides; the router keeps the other nets' wires. If that route stops (a pin of an untouched net without
+# an access point, DRT-1231, was met in closure 1) or ends with violations, every signal wire is cleared and the
+# level is routed again from its guides.
+proc route_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {violation type} [read $file]]
+  close $file
+  return $count
+}
+proc clear_wires {block nets} {
+  foreach net $nets {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr nets
     }
   }
+  return [llength $nets]
 }
-set file [open $report a]
-puts $file "changed cells [llength $changed], nets routed again $nets"
-close $file
-
-set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5]
-if {[llength $changed] > 0} {
-  detailed_route {*}$route_args
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+if {[llength $changed] > 0 || [llength $touched] > 0} {
+  clear_wires $block $touched
+}
+global_route -end_incremental
+set drc_report $::env(ECO_REPORTS)/eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+set route "none"
+if {[llength $changed] > 0 || [llength $touched] > 0} {
+  file delete -force $drc_report
+  set route "changed nets"
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "ECO: the route of the changed nets stopped: $message"
+    set route "whole level, after the changed nets' route stopped"
+  } elseif {[route_violations $drc_report] > 0} {
+    puts "ECO: the route of the changed nets ended with [route_violations $drc_report] violations"
+    set route "whole level, after the changed nets' route left violations"
+  }
+  if {$route ne "changed nets"} {
+    set signal {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        lappend signal $net
+      }
+    }
+    clear_wires $block $signal
+    file delete -force $drc_report
+    detailed_route {*}$route_args
+  }
   if {[repair_antennas]} {
     detailed_route {*}$route_args
   }
 }
+set file [open $report a]
+puts $file "changed cells [llength $changed], nets with changed pins [llength $touched], routed again: $route,\
+  violations at the end [route_violations $drc_report]"
+close $file
+
 filler_placement [dict keys $filler_masters]
 global_connect
 check_placement -verbose
