@@ -10,10 +10,11 @@ BANK_VIEWS ?= $(TOP_ROOT)/build/flow/rmp_bank/views
 # DFFHQx4 has no scan twin; the platform resets DONT_USE_CELLS unless it comes from the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
-# the clock tree and routing stages run on eight threads; placement stays on four, as CI runs it
-TOP_FLOW_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)'
+# The clock tree, routing and ECO stages run on twelve threads, placement on eight. The top is built while the bank's
+# sign-off run goes on beside it. Results repeat at a fixed thread count only.
+TOP_FLOW_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=12 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-eco top-views top-power-sources top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early top-early-synth
 
