@@ -91,6 +91,102 @@ global_route -start_incremental
 # setup and +16.0 ps of hold, against 34, +67.0 and +16.9 at sign-off), so slew and load take no margin. Hold is
 # repaired to a few ps, as the bank loses about 5 ps of hold inside the top's flat timing.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# A net that repair_design leaves over the slew limit in the extraction gets a buffer halfway between its driver and
+# its far loads. repair_design judges its buffering with estimated wires, and at the top of signoff 3 it left
+# bist_invert, an INVx4 driving 165 um of M2 and M3, at 343.8 ps against the 320-ps limit. The buffer takes the
+# driver's threshold voltage, and only loads past the halfway point move behind it.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc eco_split_net {block pin_name index report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set driver "NULL"
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set far 0
+  foreach other [$net getITerms] {
+    if {$other ne $driver} {
+      lassign [$other getAvgXY] found x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+  }
+  lassign [$iterm getAvgXY] found px py
+  set mx [expr {($dx + $px) / 2.0 / $dbu}]
+  set my [expr {($dy + $py) / 2.0 / $dbu}]
+  # A midpoint over a hardened block or a macro moves to that macro's nearest edge, 1 um outside it, where rows are
+  # (the top's bist_invert crosses a bank from the west band to the column channel over the north band).
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$mx > $x0 && $mx < $x1 && $my > $y0 && $my < $y1} {
+      set edges [list [list [expr {$mx - $x0}] [expr {$x0 - 1.0}] $my] [list [expr {$x1 - $mx}] [expr {$x1 + 1.0}] $my] \
+        [list [expr {$my - $y0}] $mx [expr {$y0 - 1.0}]] [list [expr {$y1 - $my}] $mx [expr {$y1 + 1.0}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance mx my
+    }
+  }
+  set loads {}
+  foreach other [$net getITerms] {
+    if {$other ne $driver} {
+      lassign [$other getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $far / 2.0} {
+        lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  regexp {_ASAP7_75t_(\S+)$} $master -> flavour
+  set buffer BUFx6f_ASAP7_75t_$flavour
+  insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $loads -location [list $mx $my] \
+    -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+  set file [open $report a]
+  puts $file "slew: $pin_name on [$net getName] from [[$driver getInst] getName] ($master), [llength $loads] loads\
+    behind $buffer at ([format %.3f $mx], [format %.3f $my])"
+  close $file
+  return 1
+}
+set split_nets [dict create]
+foreach pin [eco_slew_violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $split_nets [[$iterm getNet] getName]]} {
+    dict set split_nets [[$iterm getNet] getName] $pin
+  }
+}
+set index 0
+dict for {net pin} $split_nets {
+  if {[catch {incr index [eco_split_net $block $pin $index $report]} message]} {
+    set file [open $report a]
+    puts $file "slew: $pin on $net not split: $message"
+    close $file
+  }
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 # Setup repair can stop on a net whose global route it can't read back (RSZ-0074, seen on a small test block whose
 # setup was missed); the stage then goes on with what it has, and the report says so.
