@@ -149,6 +149,26 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-21-closure-1.rst
+   * - signoff-3 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO, whole sign-off (PASS)
+     - +57.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-21-signoff-3.rst
+   * - signoff-3 (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout, ECO, whole sign-off cut off by the machine's replacement (electrical OPEN, the rest partly seen)
+     - +15.4 (the ECO stage's figure)
+     - 0
+     - +12.4 (the ECO stage's figure)
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-signoff-3.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
 databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
