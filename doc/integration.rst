@@ -7,10 +7,10 @@ domain on ``clk`` at 1.0 GHz and a TAP domain on ``tck``. It contains four insta
 ``u_bank1`` and ``u_bank3`` mirrored (MY), so that every bank's pin edge faces the centre channel. Both levels are
 handed over with their own views, and the bank's views are those the top was built and timed with.
 
-The figures below come from the second whole sign-off run (signoff 2, runs/2026-12-21-signoff-2.rst). Neither level
-is signed off in that run. The bank is open on its static drop on VSS and on 34 pins over the slew limit, and the top
-is open on the clock slew of one leaf net and on the bank's verdict. Figures that change from run to run are given in
-tables, each of which names its run.
+The figures below come from the fourth whole sign-off run (signoff 4, runs/2026-12-21-signoff-4.rst), made from a
+clean checkout of commit 1739717, in which both levels are signed off (``SIGNOFF PASS``). This is release 1.0. The
+project's flat timing across both levels is open in that run by 4.71 ps on the input budget of ``rsp_ready`` (see
+`Clock at the ports`_). Figures that change from run to run are given in tables, each of which names its run.
 
 Hand-off views
 --------------
@@ -30,16 +30,16 @@ clock and no port constraint. The slow, typical and fast corners are 0.63 V at 1
    * - layout
      - ``<level>.gds``
      - all
-     - the flow's final stage (``make bank-eco`` for the bank, ``make top-final`` for the top, which merges the
-       bank's GDS)
+     - the closure ECO stage on the routed level (``make bank-eco`` for the bank, ``make top-eco`` for the top, whose
+       GDS merges the bank's)
    * - netlist
      - ``<level>.v``
      - all
-     - the flow's final stage, without physical-only cells
+     - the ECO stage, without physical-only cells
    * - parasitics
      - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - one OpenRCX extraction, copied once per corner
-     - the flow's final stage
+     - the ECO stage
    * - abstract
      - ``<level>.lef``
      - all
@@ -63,9 +63,11 @@ clock and no port constraint. The slow, typical and fast corners are 0.63 V at 1
      - ``shift``
      - flow/common/scan_stitch.tcl at global placement (see Linosa-RMP test modes, section Scan chains)
 
-Signoff 2 handed over fewer views. The bank came from its routed database without the ECO stage, each level had one
-SPEF file (``<level>.spef``), and the top had no LEF and no Liberty. The bank's LEF and Liberty of signoff 2 were read
-against its database (runs/2026-12-21-views-read.rst).
+The LEF and the three Liberty views of both levels from signoff 4 were read against their databases with
+scripts/read_views.py, the top's with the bank's slow view and the kit's register-file views as macro views, and
+agree with them (runs/2026-12-21-views-read.rst). Signoff 2 handed over fewer views: the bank came from its routed
+database without the ECO stage, each level had one SPEF file (``<level>.spef``), and the top had no LEF and no
+Liberty.
 
 Every SDC sources ``sdc.tcl`` of the sign-off command, which provides ``at_mean_arrival``. That procedure measures the
 clock arrival at the block's registers in the loaded design, so the SDCs can be read only with the database, or the
@@ -158,9 +160,9 @@ from the router's cycle-1 logic, and its lookup result feeds the tracker's cycle
      - constant 1
 
 Every functional input of the bank is registered at the boundary, and every output leaves a register. In the slow
-Liberty view of signoff 2 no input needs more than -6.6 ps of setup or 99.0 ps of hold, rise or fall, and the outputs
-follow ``clk`` by 310.4 to 426.1 ps at the smallest load. ``scan_en`` is the exception, with 1,000.7 ps of setup and
-161.6 ps of hold, because it fans out to every scan flop. It is a constant in every mode. ``scan_mode`` has no arc,
+Liberty view of signoff 4 the inputs need -79.8 to 1,010.9 ps of setup and 72.6 to 164.4 ps of hold, rise or fall,
+and the outputs follow ``clk`` by 314.1 to 428.8 ps at the smallest load. The largest setup and hold belong to
+``scan_en``, which fans out to every scan flop. It is a constant in every mode. ``scan_mode`` has no arc,
 because no cell reads it.
 
 Clock at the ports
@@ -172,7 +174,7 @@ must balance the block's ``clk`` pin in the same way, with the mean register arr
 delay. The sign-off figures include the ``BUFx2_ASAP7_75t_L`` driver on the clock pin and are the mean of early and
 late arrival. The Liberty figures are taken from the pin with no driver and no derate.
 
-.. list-table:: Clock at the ports, signoff 2 (runs/2026-12-21-signoff-2.rst)
+.. list-table:: Clock at the ports, signoff 4 (runs/2026-12-21-signoff-4.rst)
    :header-rows: 1
 
    * - figure
@@ -180,42 +182,48 @@ late arrival. The Liberty figures are taken from the pin with no driver and no d
      - TT
      - FF
    * - ``rmp_bank``, mean arrival of ``clk`` at the registers (sign-off)
-     - 250.2 ps
-     - 187.4 ps
-     - 152.0 ps
+     - 250.4 ps
+     - 187.7 ps
+     - 152.2 ps
    * - ``rmp_bank``, port-register skew, 126 registers (sign-off, bar 50 ps)
-     - 10.2 ps
-     - 9.0 ps
-     - 8.1 ps
+     - 10.3 ps
+     - 9.3 ps
+     - 8.6 ps
    * - ``rmp_bank``, minimum and maximum clock tree path, rising (Liberty)
-     - 158.8, 228.3 ps
-     - 125.1, 177.3 ps
-     - 106.9, 148.4 ps
+     - 156.5, 229.0 ps
+     - 123.4, 177.2 ps
+     - 105.3, 148.3 ps
    * - ``linosa_rmp``, mean arrival of ``clk`` at the registers (sign-off)
-     - 376.8 ps
-     - 297.4 ps
-     - 250.9 ps
+     - 391.7 ps
+     - 308.9 ps
+     - 260.6 ps
    * - ``linosa_rmp``, port-register skew on ``clk``, 383 registers (sign-off, bar 50 ps)
-     - 29.1 ps
-     - 18.2 ps
-     - 22.8 ps
+     - 30.7 ps
+     - 21.8 ps
+     - 25.3 ps
    * - ``linosa_rmp``, mean arrival of ``tck`` at the registers (sign-off)
      - 73.6 ps
      - 55.8 ps
      - 45.6 ps
    * - ``linosa_rmp``, port-register skew on ``tck``, 22 registers (sign-off, bar 1.0 ns)
-     - 14.3 ps
-     - 9.1 ps
-     - 7.0 ps
+     - 11.9 ps
+     - 6.5 ps
+     - 4.2 ps
 
-The register skew at SS is 22.6 ps in the bank and 63.2 ps at the top. The worst clock slew at TT is 37.9 ps in the
-bank and 130.7 ps at the top, where 23 of 4,511 clock pins exceed the bar of 60 ps.
+The worst clock slew at TT is 37.0 ps in the bank and 36.6 ps at the top, with no clock pin over the bar of 60 ps.
+
+The sign-off run of the top counts the mean arrival over the top's own registers, with each bank as its timing view.
+Inside the banks the registers are clocked later: the project's flat timing, which reads both netlists, puts the mean
+over the top's and the banks' registers at 453.9 ps at SS. Counted from that later mean, the input budget of
+``rsp_ready`` misses by 4.71 ps in the flat run, while counted from the top's mean it has about +57 ps (an estimate
+from the two figures). Chip integration should take 391.7 ps at SS as the block's insertion delay, the figure that the
+block is signed off against; this item is open.
 
 The bank's minimum clock tree path is set by its five SRAM clock pins, which are clocked one buffer stage ahead of the
-registers. Its registers lie between 201.9 and 228.3 ps from the pin at SS. A trial timing view of the top, written
-from the layout of signoff 2, gave a clock tree path that ends at the banks' ``clk`` pins (189.1 ps at SS) and leaves
-out the banks' own trees, and its minimum path (228.8 ps) exceeded its maximum. The top's Liberty view is therefore no
-measure of its insertion delay. Both results are in runs/2026-12-21-views-read.rst.
+registers. The top's Liberty views of signoff 4 give a clock tree path of 215.7 ps (maximum) and 240.6 ps (minimum)
+at SS: it ends at the banks' ``clk`` pins and leaves out the banks' own trees, and its minimum exceeds its maximum, as
+in the trial view of signoff 2. The top's Liberty view is therefore no measure of its insertion delay; use the
+sign-off figures above (runs/2026-12-21-views-read.rst).
 
 Physical
 --------
@@ -225,12 +233,12 @@ and carries power alone on M8 and M9.
 
 All 132 signal pins of the bank are on its east edge on M4, 0.240 um deep and 0.024 um wide, at a pitch of 0.576 um
 in groups 2.16 um apart, from south to north lookup, MBIST, clock, reset, scan and notice (``pin_order.txt``). The
-bank's LEF obstructs M1 to M6 and the threshold-voltage layers over one rectangle, from (1.296, 0.211) to
+bank's LEF obstructs M1 to M6 and the threshold-voltage layers over one rectangle, from (1.296, 0.181) to
 (124.848, 112.343) um in the bank's own coordinates. The rectangle reaches the east edge and covers the pin shapes on
-M4, and the top's router of signoff 2 reached every pin with no violation. A strip of 1.296 um on the west edge,
-2.137 um on the north edge and 0.211 um on the south edge is left free on every layer. The top of signoff 2 routes two
-nets on M2 and M3 in the north strip of ``u_bank1``, and no signal over a bank. M7 to M9 are free over the banks,
-and the top runs only its M7 supply pairs there (runs/2026-12-21-views-read.rst).
+M4, and the top's router of signoff 4 reached every pin with no violation. A strip of 1.296 um on the west edge,
+2.137 um on the north edge and 0.181 um on the south edge is left free on every layer. M7 to M9 are free over the
+banks. The wiring of signoff 2 was read against the banks' obstructions: no signal crossed a bank, and the top ran only
+its M7 supply pairs over them (runs/2026-12-21-views-read.rst). The wiring of signoff 4 was not read so.
 
 The top's pins lie on all four edges, on M5 to the south and north and on M4 to the east and west. Its M8 and M9
 mesh covers the whole die, so the chip can route nothing over the block.
@@ -249,7 +257,7 @@ power. The drops of the two levels add, so the limit is shared as 2.0% for the t
 specification, section Power). The sign-off analysis is static at TT on the workload's power, with the top fed at
 seven points along each M9 strap of every bump and the bank fed at its M6 pins.
 
-.. list-table:: Static drop, signoff 2 (runs/2026-12-21-signoff-2.rst)
+.. list-table:: Static drop, signoff 4 (runs/2026-12-21-signoff-4.rst)
    :header-rows: 1
 
    * - level
@@ -260,21 +268,21 @@ seven points along each M9 strap of every bump and the bank fed at its M6 pins.
      - worst place
    * - ``rmp_bank``
      - 0.4%
-     - 28.5 mW
-     - 0.254%
-     - 0.408%, open
-     - ``clkbuf_sram_u_bitmap0_u_sram_clk``, beside the tag macro's halo
+     - 28.4 mW
+     - 0.220%
+     - 0.190%
+     - register clock buffers ``clkbuf_2_1__f_clk_regs`` (VDD) and ``clkbuf_2_3__f_clk_regs`` (VSS)
    * - ``linosa_rmp``
      - 2.0%
-     - 144.4 mW with the four banks
-     - 1.853%
-     - 1.809%
+     - 144.8 mW with the four banks
+     - 1.865%
+     - 1.813%
      - ``u_payload/u_macro`` on the east edge
    * - sum of the worst drops
      - 2.4%
      -
-     - 2.107%
-     - 2.217%
+     - 2.085%
+     - 2.003%
      -
 
 Test
@@ -309,6 +317,6 @@ The SRAM and register-file macros are ASAP7's abstract macros, with typical-only
 - The GDS holds no layout for the 22 macros. DRC sees their LEF pins only, and LVS traces metal to the cells' pins
   without device extraction, because ASAP7 has no LVS deck.
 - One extraction serves every corner, so the SS and FF timing uses nominal wire parasitics.
-- The Liberty views declare ``VDD`` and ``VSS`` as signal inputs, not as ``pg_pin`` groups, and the netlists carry no
-  supply connections. The ``area`` of a Liberty view is the cell area (7,523 um2 for the bank), not the footprint
-  of its LEF.
+- ``write_timing_model`` declares ``VDD`` and ``VSS`` as signal inputs; ``make handoff`` rewrites them as ``pg_pin``
+  groups (scripts/liberty_pg_pins.py). The netlists carry no supply connections. The ``area`` of a Liberty view is
+  the cell area (7,434.5 um2 for the bank), not the footprint of its LEF.

@@ -452,7 +452,8 @@ The top has 15 exceptions over its three modes, which cover 141 endpoints in eac
 constraints also held a ``set_false_path -hold`` from the two reset ports in each mode. The ports have no input
 delay, so it removed no check in any mode, and it was taken out. Sign-off counts the ``set_case_analysis`` commands
 among its exceptions as well (8 at the top and 10 in the bank), so its signoff 2 figures were 26 exceptions and 690
-excepted endpoints at the top, with the reset line included.
+excepted endpoints at the top, with the reset line included. In signoff 4 (runs/2026-12-21-signoff-4.rst) they were
+23 exceptions and 423 excepted endpoints at the top, and 10 and 0 in the bank.
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The
@@ -481,7 +482,7 @@ The tracker costs about 455 cells an entry, and ``TRACKER_DEPTH`` is 35, the dep
 nearest to 105,000 cells at the first synthesis. The figures come from the ORFS synthesis of each level
 (runs/2026-12-20-cell-count.rst).
 
-The closure 1 layout (runs/2026-12-21-closure-1.rst) has 111,595 placed cells, 6.3% over the plan and inside the
+The signoff 4 layout (runs/2026-12-21-signoff-4.rst) has 111,489 placed cells, 6.2% over the plan and inside the
 10% band that the design check holds it to. The table counts them by class on the final database of each level,
 with the bank taken four times in the whole design, and gives the whole design of signoff 2
 (runs/2026-12-21-signoff-2.rst) beside it. Cells that remain from synthesis are found by name in the synthesized
@@ -510,24 +511,24 @@ produced the figures.
      - 75,933
      - 75,933
    * - clock tree
-     - 674
-     - 625
-     - 3,321
+     - 673
+     - 633
+     - 3,325
      - 3,199
    * - hold buffers
-     - 640
-     - 3,426
-     - 5,986
+     - 622
+     - 3,345
+     - 5,833
      - 10,925
    * - setup repair
      - 0
-     - 5
-     - 5
+     - 12
+     - 12
      - 15
    * - slew and load repair
-     - 1,093
-     - 1,742
-     - 6,114
+     - 1,098
+     - 1,758
+     - 6,150
      - 6,138
    * - port buffers
      - 122
@@ -550,9 +551,9 @@ produced the figures.
      - 240
      - 240
    * - placed cells
-     - 20,571
-     - 29,311
-     - 111,595
+     - 20,557
+     - 29,261
+     - 111,489
      - 116,446
    * - synthesized standard cells
      - 19,980
@@ -599,53 +600,53 @@ own groups.
      - all levels, buffers
      - all levels, signoff 2
    * - scan hop
-     - 170
-     - 169
-     - 2,868
-     - 2,669
-     - 3,548
+     - 171
+     - 171
+     - 2,850
+     - 2,674
+     - 3,534
      - 7,742
    * - SRAM or register file input
-     - 56
-     - 35
+     - 46
+     - 29
      - 0
-     - 0
-     - 224
+     - 3
+     - 184
      - 312
    * - bank boundary
-     - 412
+     - 403
      - 114
      - 0
      - 0
-     - 1,648
+     - 1,612
      - 2,008
    * - top ports
      - 0
      - 0
-     - 368
-     - 356
-     - 368
+     - 336
+     - 345
+     - 336
      - 316
    * - functional
      - 0
      - 0
-     - 168
-     - 86
-     - 168
+     - 129
+     - 1,242
+     - 129
      - 124
    * - more than one group
      - 2
      -
-     - 22
-     -
      - 30
+     -
+     - 38
      - 423
    * - all
-     - 640
-     - 318
-     - 3,426
-     - 3,111
-     - 5,986
+     - 622
+     - 314
+     - 3,345
+     - 4,264
+     - 5,833
      - 10,925
 
 Floorplan

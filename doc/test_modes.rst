@@ -115,7 +115,7 @@ top's clock branch and the bank's, and adds no shift cycle.
 
 Each bank chain holds 915 flops, 3,660 in each bank. The top's 4,404 scan flops are divided so that the chains are
 equal within one flop. Chains 0 to 3 hold 276 top flops and chains 4 to 15 hold 275. The mean length is 1,190.25
-flops, well within the specification's 10%. The figures are those of signoff 2 (runs/2026-12-21-signoff-2.rst), as
+flops, well within the specification's 10%. The figures are those of signoff 4 (runs/2026-12-21-signoff-4.rst), as
 the stitch wrote them at global placement and as ``make scan-check-top`` traced them in the final databases.
 
 Every scan flop is an ``SDFH`` cell, which has only a QN output, so each stage inverts the bit that it passes on. The
@@ -235,7 +235,9 @@ The stitch step (flow/common/scan_stitch.tcl) writes each level's chain list at 
 ``build/flow/rmp_bank/results/asap7/rmp_bank/base/scan_chains.txt``, which ``make bank-eco`` copies to the ``eco``
 folder beside it, and ``make top-place`` writes ``build/flow/linosa_rmp/results/asap7/linosa_rmp/base/scan_chains.txt``.
 ``make handoff`` copies both lists to the hand-off folder of each level. Later stages keep the names, and
-every flop and latch in the lists of signoff 2 is found under the same name in that run's final netlists.
+every flop and latch in the lists of signoff 2 is found under the same name in that run's final netlists. The lists
+of signoff 4 were not compared so by name; that run's shift simulation read the top's list with its final netlists
+and flushed every chain.
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +273,10 @@ The functional outputs toggle while the chains shift and carry no meaning, and t
 any value. The project's shift simulation holds them low and checks every chain with a flush: 0011 repeated until
 every chain is full, then a single 1 on each chain, expected back after *L* cycles with the polarity above.
 
-The shift mode is timed at 100 MHz at every corner. In signoff 2 it closed at the top with setup +324 ps at SS and
-hold +2.0 ps at SS and +9.5 ps at FF, and in the bank with setup +6.72 ns and hold +16.9 ps at FF. The flat timing
-across both levels, which includes the chains' crossings into the banks, held +9.54 ps of hold at FF in every mode.
+The shift mode is timed at 100 MHz at every corner. In signoff 4 it closed at the top with setup +313.1 ps at SS and
+hold +8.26 ps at SS and +2.85 ps at FF, and in the bank with setup +6.72 ns and hold +7.6 ps at FF. The flat timing
+across both levels, which includes the chains' crossings into the banks, held +21.56 ps of hold at SS and +9.20 ps at
+FF in the shift mode.
 
 Capture
 ~~~~~~~
@@ -432,7 +435,8 @@ Update-DR to ``done`` with the start synchronizer, the drain and the tag sweep (
 MBIST). The testbench measures from the Update-DR to the first capture that reads ``done`` as 1. It polls every six
 ``tck`` cycles (120 ``clk`` cycles), so its figures can exceed the test itself by up to 120 cycles. The figures below
 come from the bench run ``test=mbist`` of signoff 2 on the RTL, and the same run on the final netlists of both
-levels, from four starts each, gave the same figures (runs/2026-12-21-signoff-2.rst).
+levels, from four starts each, gave the same figures (runs/2026-12-21-signoff-2.rst). The RTL has not changed since;
+in signoff 4 the bench and the gate-level runs of both levels gave 21,910 cycles for the first row again.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,13 @@ CHECK_BANK_PARASITICS ?= $(CHECK_BANK_SIGNOFF)/parasitics
 
 .PHONY: checks check-flat-timing check-design check-cells
 
-checks: check-flat-timing check-design check-cells
+# every check runs, and the target fails if any of them failed
+checks:
+	status=0; \
+	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) check-design || status=1; \
+	$(MAKE) check-cells || status=1; \
+	exit $$status
 
 # setup and hold across the hierarchy, every mode at both corners
 check-flat-timing:
@@ -35,4 +41,5 @@ check-cells:
 	mkdir -p $(CHECKS_OUT)
 	openroad -python -exit -no_splash -threads 2 $(CHECKS_ROOT)/scripts/cell_classes.py $(CHECK_BANK_DB) $(CHECK_TOP_DB) \
 	  --bank-netlist $(CHECKS_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/base/1_2_yosys.v \
+	  --top-netlist $(CHECKS_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/base/1_2_yosys.v \
 	  > $(CHECKS_OUT)/cells.txt 2>&1; status=$$?; cat $(CHECKS_OUT)/cells.txt; exit $$status

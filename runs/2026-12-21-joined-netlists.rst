@@ -1,6 +1,41 @@
 MBIST and scan shift on the joined final netlists
 =================================================
 
+Signoff 4 (release 1.0)
+-----------------------
+
+``make signoff`` of signoff 4 (runs/2026-12-21-signoff-4.rst, commit 1739717) ran both scripts on that run's final
+netlists, the top's and the bank's ECO netlists, with the top's chain list of that run. The runs are the same as the
+signoff 2 runs described below. The MBIST script's result::
+
+    run                 stuck-at cell                                      cycles     status fail bits  result
+    pass                none                                                21870 23'h000001      none  pass
+    fakeram_256x128     u_bank1.u_tag.u_sram address 90 bit 101 at 1        21870 23'h000041         5  pass
+    fakeram_256x64      u_bank2.u_bitmap3.u_sram address 200 bit 37 at 0    21870 23'h008001        14  pass
+    fakeregfile_64x64   u_payload.u_macro address 43 bit 12 at 1            21870 23'h200001        20  pass
+    fakeregfile_128x64  u_backlog_memory.u_macro address 97 bit 58 at 0     21870 23'h400001        21  pass
+
+    mbist joined passed: 5 of 5 runs
+
+with, from the testbench's log of the fault-free run::
+
+    readies 261 cycles after rst_n
+    idcode 15250001
+    mbist cycles 21870
+    mbist status 000001
+
+and every one of the 22 macros registered with 10,752 reads (2,688 and 5,376 for the two register files) and no
+fail. The shift run flushed all 16 chains (runs/2026-12-21-scan-shift.txt)::
+
+    cycles: 2422
+    scan shift passed: 16 of 16 chains
+
+The runs that show the scripts failing (a wrong expected fail bit, a broken chain) were made on the netlists of
+signoff 2 and are given below; they were not repeated on those of signoff 4.
+
+Signoff 2
+---------
+
 Sign-off's gate-level simulation runs each level's final netlist with the other level as RTL. These runs join the
 top's final netlist with four copies of the bank's final netlist, those of signoff 2
 (runs/2026-12-21-signoff-2.rst), and simulate them with Verilator 5.046 and the kit's cell models, under all three
@@ -10,7 +45,7 @@ Every make target below was given those netlists in ``SCAN_TOP_NETLIST`` and ``S
 shift also the top's chain list of that run in ``SCAN_CHAIN_LIST``.
 
 MBIST
------
+~~~~~
 
 ``make mbist-joined`` builds the joined netlists once and runs the full test five times from the same random start
 (seed 1): once on fault-free macro models and once with a stuck-at cell in one instance of each macro type. The
@@ -63,7 +98,7 @@ The script reported the miss and make stopped with an error::
     make: *** [flow/scan.mk:42: mbist-joined] Error 1
 
 Scan shift
-----------
+~~~~~~~~~~
 
 ``make scan-shift`` on the same netlists flushed all 16 chains::
 
@@ -86,7 +121,7 @@ and make stopped with an error::
     make: *** [flow/scan.mk:36: scan-shift] Error 1
 
 Not run
--------
+~~~~~~~
 
 The runs used one random start (seed 1) and no cell delays or SDF. The MBIST test ran with no traffic and only with
 ``algorithm`` 0, and neither ``rst_n`` nor ``trst_n`` was pulsed during a test on the joined netlists. The stuck-at

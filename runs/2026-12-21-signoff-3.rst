@@ -130,8 +130,8 @@ The checks of the top's run seen before the machine was replaced:
    * - ir, drc, lvs, clocks, levels and the rest
      - not seen
 
-``bist_invert`` leaves ``u_mbist`` in the west band (an INVx4 at x = 7.6 um) and runs 165 um on M2 and M3 over the
-north band to its one far load in the column channel (x = 135 um). The ECO's ``repair_design`` judges its buffering
+``bist_invert`` leaves ``u_mbist`` in the west band (an INVx4 at x = 7.6 um) and runs 165 um on M2 and M3 around
+``u_bank0`` to its one far load in the column channel (x = 135 um). The ECO's ``repair_design`` judges its buffering
 with estimated wires (EST-0027), which put this net under the limit, and left it. This was the second attempt on the
 top's data slew (the first, a slew margin of 25% in the flow at closure 1, left three pins). The third, a buffer
 halfway along each net that the extraction still reads over the limit, is in the ECO stage from 0433c4b.

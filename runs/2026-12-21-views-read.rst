@@ -1,6 +1,101 @@
 Hand-off views read against their layouts
 ==========================================
 
+Signoff 4 (release 1.0)
+-----------------------
+
+The hand-off views of both levels from signoff 4 (runs/2026-12-21-signoff-4.rst), as ``make handoff`` wrote them in
+``build/handoff/``, were read against each level's ECO database in the clone of that run::
+
+    openroad -python -exit -no_splash scripts/read_views.py \
+      build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.odb --lef build/handoff/rmp_bank/rmp_bank.lef \
+      --liberty build/handoff/rmp_bank/rmp_bank_slow.lib --liberty build/handoff/rmp_bank/rmp_bank_typical.lib \
+      --liberty build/handoff/rmp_bank/rmp_bank_fast.lib
+    openroad -python -exit -no_splash scripts/read_views.py \
+      build/flow/linosa_rmp/results/asap7/linosa_rmp/eco/6_final.odb --lef build/handoff/linosa_rmp/linosa_rmp.lef \
+      --liberty build/handoff/linosa_rmp/linosa_rmp_slow.lib --liberty build/handoff/linosa_rmp/linosa_rmp_typical.lib \
+      --liberty build/handoff/linosa_rmp/linosa_rmp_fast.lib --macro-liberty build/handoff/rmp_bank/rmp_bank_slow.lib \
+      --macro-liberty $FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+      --macro-liberty $FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+Both ended ``read_views: the views agree with the database`` with exit status 0. The supply pins are now ``pg_pin``
+groups, so the mismatches of signoff 2 are gone. Lines from the bank's run::
+
+    size 124.848 x 114.480 um, die 124.848 x 114.480 um
+    132 signal pins in the layout: 132 on M4 east
+    VDD: power, 21 shapes on M6 in the layout, 21 in the LEF
+    VSS: ground, 21 shapes on M6 in the layout, 21 in the LEF
+    obstructions on M1, M2, M3, M4, M5, M6 and on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, which are not routing layers
+    layout occupies M1, M2, M3, M4, M5, M6
+    clock pins clk in the Liberty, clk in the database
+    1 clock inputs, 1 inputs that reach no register, 115 inputs to registers, 15 outputs from registers
+    area 7434.5 um2 in the Liberty; die 14292.6 um2, cells and macros 7520.9 um2
+
+and from the top's::
+
+    size 306.504 x 265.140 um, die 306.504 x 265.140 um
+    285 signal pins in the layout: 84 on M4 east, 39 on M4 west, 68 on M5 north, 94 on M5 south
+    VDD: power, 49 shapes on M9 in the layout, 49 in the LEF
+    VSS: ground, 49 shapes on M9 in the layout, 49 in the LEF
+    obstructions on M1, M2, M3, M4, M5, M6, M7, M8, M9 and on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, which are not routing layers
+    macro views: fakeregfile_128x64, fakeregfile_64x64, rmp_bank
+    clock pins clk, tck in the Liberty, clk, tck in the database
+    2 clock inputs, 15 inputs that reach no register, 2 inputs to asynchronous resets, 147 inputs to registers, 119 outputs from registers
+    area 34488.1 um2 in the Liberty; die 81266.5 um2, cells and macros 61920.0 um2
+
+Run first without the macro views, the top's read reported one mismatch a view: it took the banks' ``scan_mode``
+pins for register inputs and expected setup and hold on the top's ``scan_mode``. The bank's view, given as a macro
+view, shows that no cell in the bank reads it, and the read then agreed.
+
+The bank's LEF obstructs one rectangle on M1 to M6, (1.296, 0.181) to (124.848, 112.343) um. The arcs of the views,
+the larger of rise and fall and the smallest load for a delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup
+     - hold
+     - clock to output
+     - clock tree path, minimum and maximum
+   * - ``rmp_bank`` slow
+     - -79.8 to 1,010.9 ps
+     - 72.6 to 164.4 ps
+     - 314.1 to 428.8 ps
+     - 156.5, 229.0 ps
+   * - ``rmp_bank`` typical
+     - -72.0 to 730.0 ps
+     - 71.6 to 129.9 ps
+     - 232.9 to 311.1 ps
+     - 123.4, 177.2 ps
+   * - ``rmp_bank`` fast
+     - -68.6 to 604.5 ps
+     - 72.4 to 110.0 ps
+     - 187.5 to 246.9 ps
+     - 105.3, 148.3 ps
+   * - ``linosa_rmp`` slow, ``clk``
+     - -334.3 to 2,089.1 ps
+     - 54.6 to 363.5 ps
+     - 479.0 to 836.8 ps
+     - 240.6, 215.7 ps
+   * - ``linosa_rmp`` typical, ``clk``
+     - -259.9 to 1,497.2 ps
+     - 30.8 to 281.4 ps
+     - 368.5 to 646.6 ps
+     - 193.8, 172.7 ps
+   * - ``linosa_rmp`` fast, ``clk``
+     - -212.6 to 1,234.0 ps
+     - 17.4 to 229.7 ps
+     - 288.1 to 534.2 ps
+     - 166.1, 147.3 ps
+
+The top's clock tree path again ends at the banks' ``clk`` pins and its minimum exceeds its maximum, so it is no
+measure of the top's insertion delay (Linosa-RMP integration, section Clock at the ports). The GDS, netlists, SPEF,
+SDC and chain lists of signoff 4 were not read by the script.
+
+Signoff 2
+---------
+
 The bank's LEF and its three Liberty views from signoff 2 (``build/handoff/rmp_bank/``, the same files as
 ``build/flow/rmp_bank/views/``) were read against the bank's final database with scripts/read_views.py, in the clone
 of signoff 2::
@@ -57,8 +152,8 @@ and every arc, but they declare the supply pins as signal inputs, so the script 
 
 The bad copies were edited from the hand-off files in a scratch folder, and every change was reported.
 
-What the views carry
---------------------
+What the views of signoff 2 carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arcs of the three views, taking the larger of rise and fall and the smallest load for a delay:
 
@@ -99,8 +194,8 @@ The top's wiring of signoff 2 was read against the banks' obstructions, placed a
 M6 it meets an obstruction only where a wire ends on a bank pin on M4, and no signal wire crosses a bank on M7. Two
 nets of ``u_tracker`` run on M2 and M3 in the free strip along the north edge of ``u_bank1``.
 
-Not read
---------
+Not read in signoff 2
+~~~~~~~~~~~~~~~~~~~~~
 
 Signoff 2 wrote no LEF and no Liberty for the top, so the top's views were not read. To try the script on the top,
 the commands of flow/top/views.tcl were run for the slow corner alone in a scratch session on the top's database and
@@ -128,9 +223,10 @@ the top's list and all 3,660 flops of the bank's list are found there.
 The GDS, netlists, SPEF and SDC were not read by the script. The hand-off SPEF of the bank has the same total wire
 capacitance (35.69 pF) and resistance as the extraction that sign-off timed.
 
-Open
-----
+Open after signoff 2
+~~~~~~~~~~~~~~~~~~~~
 
 The supply pins of both levels' Liberty views must become ``pg_pin`` groups, or be left out, in the view step
 (flow/bank/views.tcl, flow/top/views.tcl). The top's insertion delay for chip integration is taken from the sign-off
-figures until its view gives a clock tree path that reaches its registers.
+figures until its view gives a clock tree path that reaches its registers. (``make handoff`` now writes the supply
+pins as ``pg_pin`` groups; the second point stands.)

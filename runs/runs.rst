@@ -169,7 +169,28 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-21-signoff-3.rst
+   * - signoff-4 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO, whole sign-off (PASS)
+     - +57.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-21-signoff-4.rst
+   * - signoff-4 (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout, ECO with a slew split, whole sign-off (PASS); flat timing -4.71 ps
+     - +15.4
+     - 0
+     - +2.85
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-signoff-4.rst
 
-The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
-databases) are drawn by scripts/layout_picture.py. The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
+databases of signoff 4) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
+signoff 4 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.

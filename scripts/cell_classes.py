@@ -24,7 +24,8 @@ FLOW_CELLS = [
      re.compile(r"^(BUF|INV|CKINV)")),
     ("hold buffers", re.compile(r"^hold\d+$"), re.compile(r"^BUF")),
     ("setup repair", re.compile(r"^(rebuffer|split|clone)\d+$"), re.compile(r"^(BUF|INV)")),
-    ("slew and load repair", re.compile(r"^(place|wire|load_slew)\d+$"), re.compile(r"^BUF")),
+    # the ECO stage's split of a net that its extraction reads over the slew limit (flow/common/eco.tcl)
+    ("slew and load repair", re.compile(r"^((place|wire|load_slew)\d+|eco_slew_buf_\d+)$"), re.compile(r"^BUF")),
 ]
 
 CLASSES = ["flops and clock gates", "logic", "clock tree", "hold buffers", "setup repair", "slew and load repair",

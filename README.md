@@ -10,55 +10,54 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
-The design is not signed off. The last `make signoff` from a clean checkout (signoff 2,
-runs/2026-12-21-signoff-2.rst) left the bank OPEN on its static drop and on data slew, and the top OPEN on the clock
-slew of one leaf net and on the bank's verdict. The closure run that followed (closure 1,
-runs/2026-12-21-closure-1.rst) was made in this session's working build, not from a clean checkout, and ended FAIL
-at both levels:
+**Version 1.0** (doc/release.rst). Both levels are signed off: one `make signoff` from a clean checkout of commit
+1739717 gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp` (signoff 4, runs/2026-12-21-signoff-4.rst).
+signoff/pending holds no row.
 
-- Fixed at their causes in closure 1: the bank's drop (0.197% on VSS, bar 0.4%), by placing the SRAM clock buffers
-  under a strap pair on rails of their own; the bank's data slew (no pin over the limit after the ECO stage); the
-  top's clock slew (28.0 ps at TT, bar 60 ps), by cutting the narrow clock bands into segments; the row channel
-  between the banks (9.744 um, limit 10 um); and the cell count (111,595, 6.3% over the plan of about 105,000), by a
-  hold margin taken from the measured estimate error.
-- Failed in closure 1: the bank's ECO stage extracted the database that it then wrote, and the extraction reordered
-  the wires, so the bank's routing, DRC and LVS checks failed on the written database, and the top's DRC on the
-  merged bank. The stage now extracts in a session of its own, but no sign-off run has read its output yet. At the
-  top, 3 data pins were over the slew limit (0.345 ns at SS), for which the top now has the same ECO stage, and the
-  top's layout was made with the bank's LEF from before the bank's last ECO.
+Open, from the project's own scripts in that run:
 
-Every miss is listed in signoff/pending. The next `make signoff` from a clean checkout, with the ECO stage at both
-levels, is the test of these fixes. The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
+- Flat timing across both levels fails by 4.71 ps of setup at SS in the `func` and `mbist` modes, on the input
+  budget of `rsp_ready` into the response egress. The flat run counts port budgets from the mean clock arrival over
+  the top's and the banks' registers (453.9 ps at SS), which lies 62 ps after the mean over the top's own registers
+  that the top's sign-off run uses (391.7 ps). Every path across the partition boundary passes (+8.3 ps at the
+  least), and hold passes (+9.99 ps).
+- `make checks` stopped at that failure, so the design counts and the cells by class did not run inside
+  `make signoff`. The cell-class target also gave the top's script no synthesized netlist, and the script knew no
+  class for the ECO's split buffer. Both faults are mended after the run; both checks passed when run by hand on the
+  run's results.
+
+The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (runs/). Timing rests on typical-only SRAM views, derated by
-10%, so it is an estimate. The top is timed with the bank's Liberty views, and the flat timing across both levels
-is the project's own script.
+Figures come from signoff 4 at commit 1739717 (runs/2026-12-21-signoff-4.rst) unless the last column names another
+run. Timing rests on typical-only SRAM views, derated by 10%, so it is an estimate. The top is timed with the bank's
+Liberty views; the flat timing across both levels is the project's own script.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
-| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` |
-| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` |
-| MBIST through the TAP, final netlists | 25,000 cycles | 21,910 at each level's gate level; 21,870 on the joined final netlists of signoff 2, with a stuck-at fault in each macro type read back as its own fail bit | sign-off gatesim, runs/2026-12-21-joined-netlists.rst |
-| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20), 97% / 90% with `--seed 2`; bank 100% / 95% | runs/2026-12-20-bench.rst, runs/2026-12-21-bench-bank-draw.rst |
-| RTL coverage, lines / branches | 90% / 90% | 100% / 100% with one unreachable arm excluded (99.79% / 99.73% before), bank 100% / 100% | runs/2026-12-20-bench.rst |
-| cells as placed, all levels | about 105,000 | 111,595 (bank 20,571 four times, top 29,311), 116,446 in signoff 2 | `make check-cells`, runs/2026-12-21-closure-1.rst |
-| macros | 22 | 22 | `make check-design` |
-| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff, runs/2026-12-21-closure-1.rst |
-| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +45.4 / +6.3 ps (closure 1, on the database whose routing failed); +67.0 / +16.9 ps in signoff 2 | signoff, runs/2026-12-21-closure-1.rst |
-| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +2.7 / +13.4 ps (hold +11.7 ps at SS) | signoff, runs/2026-12-21-closure-1.rst |
-| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10 / 34 ps | signoff, runs/2026-12-21-closure-1.rst |
-| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 36.2 / 28.0 ps (130.7 ps at the top in signoff 2) | signoff, runs/2026-12-21-closure-1.rst |
-| flat timing across both levels, setup / hold, every mode | 0 ps | +2.9 / +8.7 ps; bank output to the tracker +25.1 ps (+1.9 ps to `u_config` in signoff 2) | `make check-flat-timing`, runs/2026-12-21-closure-1.rst |
-| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed (56.8% in signoff 2) | runs/2026-12-21-closure-1.rst |
-| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows (10.032 um in signoff 2) | runs/2026-12-21-closure-1.rst |
-| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.5% in all | `make check-design`, runs/2026-12-21-closure-1.rst |
-| static IR drop, bank / top | 0.4% / 2.0% | 0.184% VDD, 0.197% VSS / 1.866% (0.408% VSS in the bank in signoff 2); both levels together 2.06%, 2.58% at 1.25 times the workload power, against 3% | signoff, runs/2026-12-21-closure-1.rst |
-| workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff, runs/2026-12-21-closure-1.rst |
-| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the final netlists of closure 1 and of signoff 2 | runs/2026-12-21-closure-1.rst, runs/2026-12-21-scan-shift.txt |
-| routing violations and LVS, bank / top | 0 | bank: 11,653 router-rule markers and three M2 segments missing from the GDS in closure 1 (0 and clean in signoff 2); top: 0 and clean | signoff, runs/2026-12-21-closure-1.rst |
+| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
+| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
+| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 4, 1739717 |
+| MBIST through the TAP, final netlists | 25,000 cycles | 21,910 at each level's gate level; 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 4 gatesim and `make mbist-joined`, 1739717; runs/2026-12-21-joined-netlists.rst |
+| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 4, 1739717 |
+| RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 4, 1739717 |
+| cells as placed, all levels | about 105,000 | 111,489 (bank 20,557 four times, top 29,261), 6.2% over | `make check-design` by hand on signoff 4's results, 1739717 |
+| macros | 22 | 22 | `make check-design`, signoff 4, 1739717 |
+| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff 4, 1739717 |
+| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +57.4 / +7.6 ps (hold +30.3 ps at SS) | signoff 4, 1739717 |
+| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +15.4 / +2.85 ps (hold +8.26 ps at SS) | signoff 4, 1739717 |
+| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10.3 / 30.7 ps | signoff 4, 1739717 |
+| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 37.0 / 36.6 ps | signoff 4, 1739717 |
+| data slew at SS, `rmp_bank` / `linosa_rmp` | 320 ps | 273.4 / 308.4 ps, no pin over | signoff 4, 1739717 |
+| flat timing across both levels, setup / hold, every mode | 0 ps | **-4.71 ps** / +9.99 ps (open, see above); bank output to the top +8.3 ps | `make check-flat-timing` in signoff 4, 1739717 |
+| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed | signoff 4, 1739717 |
+| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows | bank placement in the top of signoff 4, 1739717 |
+| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.6% in all | `make check-design` by hand on signoff 4's results, 1739717 |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.220% VDD, 0.190% VSS / 1.865% VDD, 1.813% VSS; both levels together 2.09%, 2.61% at 1.25 times the workload power, against 3% | signoff 4, 1739717 |
+| workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff 4, 1739717 |
+| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 4, 1739717 |
+| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; clean / clean | signoff 4, 1739717 |
 
 ## Test command
 
@@ -70,11 +69,12 @@ twelve runs of the top testbench on the RTL (the bank is tested where it stands,
 floorplan and scan-chain checks and `signoff run --early`, the bank's placed views, and the top's synthesis with
 `--early` on its netlist.
 
-`make signoff` rebuilds both levels to GDS (`make handoff`), runs `signoff run --record` on the bank and then the
-top, and then the project's own scripts. It runs outside CI. From a clean checkout it took five hours here
-(runs/2026-12-21-signoff-2.rst): the bank to its views in 2 h 20 min on six threads with the machine shared, the top
-in 1 h 35 min (four threads to placement, eight after), the two sign-off runs 17 and 31 minutes, and the scripts
-about 20 minutes.
+`make signoff` rebuilds both levels to GDS with their views (`make handoff`), runs `signoff run --record` on the
+bank beside the top's flow and then on the top, and then the project's own scripts (`make checks`, and the chain
+trace, shift, joined MBIST and four-state simulations beside the top's run). It runs outside CI. From a clean checkout
+it took 2 h 48 min here (signoff 4, runs/2026-12-21-signoff-4.rst): the bank to its views in 1 h 06 min (six
+threads, eight for routing), the top from synthesis to its views in 1 h 03 min (eight threads to placement, twelve
+after), the top's sign-off run 19 minutes and flat timing 8 minutes.
 
 Other targets:
 
@@ -89,14 +89,14 @@ Other targets:
 | `make bank-check-placed` | legal cells and macros, every supply pin on a net, supply nets in one piece |
 | `make bank-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers, scan flops |
 | `make bank-early` | `signoff run --early` on the placed bank |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-timing`, `make top-early` | the same for the top |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-timing`, `make top-early` | the same for the top, with its own closure ECO stage |
 | `make top-power-sources` | the bump feed points for the IR check, from the floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode, chain lists and the bank's pin order in build/handoff (doc/integration.rst) |
 | `make scan-check-bank`, `make scan-check-top` | every chain traced from `scan_in` to `scan_out`, lengths, lockup latches |
 | `make scan-shift` | the shift simulation of all 16 chains on the final netlists of both levels (Verilator) |
 | `make mbist-joined` | MBIST through the TAP on the joined final netlists, once clean and once with a stuck-at fault in each macro type (Verilator, about 45 minutes) |
 | `make fourstate` | the four-state simulation of the top after reset (Icarus) |
-| `make checks` | flat timing across both levels, cell and macro counts, SLVT share, pin sides and clock figures, and the cells of each level by class (`make check-cells`) |
+| `make checks` | flat timing across both levels, cell and macro counts, SLVT share, pin sides and clock figures, and the cells of each level by class (`make check-cells`); every check runs, and the target fails if any failed |
 
 The sign-off command does not trace scan chains, time both levels flat, or count cells across levels, so those
 checks are the project's own scripts above. Each was seen failing on a bad input.
@@ -119,5 +119,5 @@ installed by `.ci/run`).
 | flow/ | ORFS settings and hooks for each level, the floorplan generators, the SDC of each mode and level |
 | scripts/ | the project's own checks (floorplan, chains, shift and four-state simulation, flat timing, design counts) and the layout picture |
 | signoff/ | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
-| doc/ | the specification, the interface, integration notes, the test-mode description, the design review and the model notes |
+| doc/ | the specification, the interface, integration notes, the test-mode description, the design review, the model notes and the release note |
 | runs/ | the run table and a record of each run that decided something |
