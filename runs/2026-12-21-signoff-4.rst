@@ -168,11 +168,21 @@ the banks' 14,640 flops, which arrive later than the top's own, so the script's 
 (``u_backlog/head_q[5]``) lies at 453.9 ps at SS. In the top's sign-off run, with the banks as timing views, the mean is
 391.7 ps. An input budget of 650 ps therefore ends 62 ps later in the flat run, and ``rsp_ready``, which fans out to
 the hold muxes of the response egress through an ``AO211x2`` of fanout 29 (99.9 ps, 163 ps slew), misses by 4.71 ps.
-With the reference at the top's mean the same path has about +57 ps, an estimate from the two figures and not a run.
+Counted from the mean of the top's own flops in the flat design (419.5 ps, below), the same path would have about
++30 ps, an estimate from the figures and not a run.
 The boundary path that earlier runs watched, a bank output into the top, has +8.3 ps (``u_bank2``'s result to
-``u_rsp_queue``). The flat check stays failed and is listed: the design keeps one reference for its port budgets
-(Linosa-RMP integration, section Clock at the ports), and the two ways of counting the mean differ by the 62 ps by
-which the top's tree leaves its own registers ahead of the banks'.
+``u_rsp_queue``). The flat check stays failed and is listed.
+
+To find where the 62 ps come from, an OpenSTA session loaded the flat design as the script does (``func`` mode, SS)
+and averaged the rising clock arrival over the registers of each level::
+
+    bank flops 14640 mean 465.3 (442.8 to 486.5); top flops 4406 mean 419.5 (399.7 to 457.5); all mean 454.7
+
+The top's ``clk`` flops (the TAP's ``tck`` flops left out) therefore sit 46 ps ahead of the banks' flops in the flat
+design, which moves the mean by 35 ps. The other 28 ps lie between the top's own flops in the flat design (419.5 ps)
+and the sign-off run's mean over the top with the banks as views (391.7 ps). The bank's Liberty view gives its
+``clk`` pin 10.1 fF, and the bank's extraction 5.6 fF of wire on that net, so the pin load does not explain it; the
+cause of those 28 ps was not found in this session.
 
 Duration
 --------
