@@ -56,7 +56,9 @@ The project's own scripts, run after the top's sign-off run and beside it:
    * - four-state simulation (``make fourstate``)
      - passed (``FOURSTATE PASS``, 782 edges checked)
 
-``make checks`` now runs every check and fails if any failed. The commits after 1739717 change only records,
+``make checks`` now runs every check and fails if any failed. Run with the mended target and script on the results of
+this run after it ended, it ran all three checks: flat timing failed as above, the design counts and the cells by
+class passed, and the target stopped with an error. The commits after 1739717 change only records,
 documents, that target and the cell-class script; no input of the flow or of a sign-off run.
 
 Bank
