@@ -436,7 +436,7 @@ MBIST). The testbench measures from the Update-DR to the first capture that read
 ``tck`` cycles (120 ``clk`` cycles), so its figures can exceed the test itself by up to 120 cycles. The figures below
 come from the bench run ``test=mbist`` of signoff 2 on the RTL, and the same run on the final netlists of both
 levels, from four starts each, gave the same figures (runs/2026-12-21-signoff-2.rst). The RTL has not changed since;
-in signoff 4 the bench and the gate-level runs of both levels gave 21,910 cycles for the first row again.
+in signoff 4 the bench gave 21,910 cycles for the first row again, and the gate-level runs of both levels passed.
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +517,11 @@ ports through the bank's boundary register.
 Results on the final netlists
 -----------------------------
 
-The scan shift simulation through all 16 chains of the final netlists of both levels (``make scan-shift``) passed
-every chain in signoff 2 (runs/2026-12-21-scan-shift.txt). The MBIST run passed on each level's final netlist in
-21,910 cycles in the first whole sign-off run (runs/2026-12-21-gatesim-mbist.rst) and again in signoff 2, from four
-starts each (runs/2026-12-21-signoff-2.rst), with the other level as RTL. On the joined final netlists of signoff 2
-(the top's with four copies of the bank's, ``make mbist-joined``), MBIST started through the TAP passed in 21,870
-cycles, and a stuck-at fault in one macro of each type was read back as exactly its own fail bit
-(runs/2026-12-21-joined-netlists.rst). These simulations have no cell delays.
+The scan shift simulation through all 16 chains of the joined final netlists of both levels (``make scan-shift``)
+passed every chain in signoff 4, the release run (runs/2026-12-21-scan-shift.txt), as it had in signoff 2. The MBIST
+test passed on each level's final netlist in sign-off's gate-level simulation of signoff 4, from four starts each,
+with the other level as RTL; that run reports no cycle count. On the joined final netlists of signoff 4 (the top's with four copies of the bank's,
+``make mbist-joined``), MBIST started through the TAP passed in 21,870 cycles, and a stuck-at fault in one macro of
+each type was read back as exactly its own fail bit (runs/2026-12-21-joined-netlists.rst). The runs that show the two
+scripts failing, on a wrong expected fail bit and on a broken chain, were made on the netlists of signoff 2 and are
+recorded there. These simulations have no cell delays.

@@ -39,7 +39,7 @@ Liberty views; the flat timing across both levels is the project's own script.
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
 | notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
 | request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 4, 1739717 |
-| MBIST through the TAP, final netlists | 25,000 cycles | 21,910 at each level's gate level; 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 4 gatesim and `make mbist-joined`, 1739717; runs/2026-12-21-joined-netlists.rst |
+| MBIST through the TAP | 25,000 cycles | 21,910 in the bench on the RTL; passes on each level's final netlist from four starts (sign-off's gate-level run, no cycle count); 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 4 bench, gatesim and `make mbist-joined`, 1739717; runs/2026-12-21-joined-netlists.rst |
 | mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 4, 1739717 |
 | RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 4, 1739717 |
 | cells as placed, all levels | about 105,000 | 111,489 (bank 20,557 four times, top 29,261), 6.2% over | `make check-design` by hand on signoff 4's results, 1739717 |
