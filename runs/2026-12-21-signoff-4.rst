@@ -109,7 +109,7 @@ extraction and found nothing to repair::
 Top
 ---
 
-The top took from 18:08 (synthesis) to 19:06 (the ECO's database): placement 6 minutes, the clock tree 4 (2,885 hold
+The top took from 18:08 (synthesis) to 19:06 (the ECO's database): placement 5 minutes, the clock tree 4 (2,885 hold
 endpoints and 2,529 hold buffers), global routing with no overflow (11.7% of the M2 to M7 resources), detailed routing
 21 minutes on twelve threads (8,291 violations after the first iteration, none at the end). The ECO stage read the
 top's extraction::
