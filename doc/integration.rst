@@ -213,10 +213,10 @@ late arrival. The Liberty figures are taken from the pin with no driver and no d
 The worst clock slew at TT is 37.0 ps in the bank and 36.6 ps at the top, with no clock pin over the bar of 60 ps.
 
 The sign-off run of the top counts the mean arrival over the top's own registers, with each bank as its timing view.
-Inside the banks the registers are clocked later: the project's flat timing, which reads both netlists, puts the mean
-over the top's and the banks' registers at 453.9 ps at SS (the banks' flops at a mean of 465.3 ps, the top's own at
-419.5 ps). Counted from that later mean, the input budget of ``rsp_ready`` misses by 4.71 ps in the flat run; counted
-from the top's own flops it would have about +30 ps (an estimate from these figures, runs/2026-12-21-signoff-4.rst). Chip integration should take 391.7 ps at SS as the block's insertion delay, the figure that the
+Inside the banks the registers are clocked later: in the project's flat timing, which reads both netlists, the banks'
+flops arrive at a mean of 432.7 ps at SS and the top's at 391.5 ps, so the mean over both is 423.2 ps. Counted from
+that later mean, the input budget of ``rsp_ready`` misses by 4.71 ps in the flat run; counted from the top's mean it
+would have about +27 ps (an estimate from these figures, runs/2026-12-21-signoff-4.rst). Chip integration should take 391.7 ps at SS as the block's insertion delay, the figure that the
 block is signed off against; this item is open.
 
 The bank's minimum clock tree path is set by its five SRAM clock pins, which are clocked one buffer stage ahead of the

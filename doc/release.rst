@@ -30,13 +30,11 @@ Open items:
 
 - Flat timing across both levels misses by 4.71 ps of setup at SS in the ``func`` and ``mbist`` modes, on the input
   budget of ``rsp_ready`` into the response egress. The flat run counts the port budgets from the mean clock arrival
-  over the top's and the banks' registers (453.9 ps at SS), which lies 62 ps after the mean over the top's own
-  registers that the top's sign-off constraints count from (391.7 ps). Every path across the partition boundary
-  passes (+8.3 ps at the least), and hold passes. In the flat design the banks' flops sit 46 ps after the top's, which
-  accounts for 35 ps of the 62; the top's own flops read 28 ps later flat than in the top's sign-off run, for a cause
-  not yet found. The top's tree balances to the midpoint of the bank view's clock tree paths, which the bank's SRAM
-  clocks pull early; balancing to the banks' register arrival, or more margin in the ``rsp_ready`` logic, is the fix
-  to try in the next clean ``make signoff``.
+  over the top's and the banks' registers (423.2 ps at SS), which lies 31.5 ps after the mean that the top's sign-off
+  constraints count from (391.7 ps), because the banks' flops sit 41 ps after the top's. Every path across the
+  partition boundary passes (+8.3 ps at the least), and hold passes. The top's tree balances to the midpoint of the
+  bank view's clock tree paths, which the bank's SRAM clocks pull early; balancing to the banks' register arrival, or
+  more margin in the ``rsp_ready`` logic, is the fix to try in the next clean ``make signoff``.
 - ``make checks`` stopped at that failure, so the design counts and the cells by class did not run inside
   ``make signoff``. The target now runs every check, and gives the cell-class script the top's synthesized netlist,
   which it lacked since the top's database moved to the ECO folder; the script now knows the ECO's split buffer.

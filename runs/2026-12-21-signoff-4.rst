@@ -165,26 +165,24 @@ Flat timing
 -----------
 
 The flat timing script reads both final netlists with their extractions and the top's constraints, in which every
-port budget counts from the register whose clock arrival lies nearest the mean. In the flat design that mean takes in
-the banks' 14,640 flops, which arrive later than the top's own, so the script's reference register
-(``u_backlog/head_q[5]``) lies at 453.9 ps at SS. In the top's sign-off run, with the banks as timing views, the mean is
-391.7 ps. An input budget of 650 ps therefore ends 62 ps later in the flat run, and ``rsp_ready``, which fans out to
-the hold muxes of the response egress through an ``AO211x2`` of fanout 29 (99.9 ps, 163 ps slew), misses by 4.71 ps.
-Counted from the mean of the top's own flops in the flat design (419.5 ps, below), the same path would have about
-+30 ps, an estimate from the figures and not a run.
-The boundary path that earlier runs watched, a bank output into the top, has +8.3 ps (``u_bank2``'s result to
-``u_rsp_queue``). The flat check stays failed and is listed.
+port budget counts from the register whose clock arrival lies nearest the mean (the mean of early and late arrival, as
+sign-off counts it). In the flat design that mean takes in the banks' 14,640 flops. An OpenSTA session that loaded the
+flat design as the script does (``func`` mode, SS) averaged the clock arrival over the registers of each level::
 
-To find where the 62 ps come from, an OpenSTA session loaded the flat design as the script does (``func`` mode, SS)
-and averaged the rising clock arrival over the registers of each level::
+    bank flops 14640 mean 432.7 (413.7 to 451.9); top flops 4406 mean 391.5 (373.7 to 426.4); all mean 423.2
+    reference register u_backlog/head_q[5]: early 392.4, late 453.9
 
-    bank flops 14640 mean 465.3 (442.8 to 486.5); top flops 4406 mean 419.5 (399.7 to 457.5); all mean 454.7
+The top's ``clk`` flops (the TAP's ``tck`` flops left out) sit 41 ps ahead of the banks' flops, so the flat mean,
+423.2 ps, lies 31.5 ps after the mean of the top's sign-off run (391.7 ps, over the top with the banks as views), which
+the top's own flops in the flat design match (391.5 ps). An input budget of 650 ps therefore ends about 31 ps later in
+the flat run, and ``rsp_ready``, which fans out to the hold muxes of the response egress through an ``AO211x2`` of
+fanout 29 (99.9 ps, 163 ps slew), misses by 4.71 ps. Counted from the top's mean it would have about +27 ps, an
+estimate from these figures and not a run. The boundary path that earlier runs watched, a bank output into the top,
+has +8.3 ps (``u_bank2``'s result to ``u_rsp_queue``). The flat check stays failed and is listed.
 
-The top's ``clk`` flops (the TAP's ``tck`` flops left out) therefore sit 46 ps ahead of the banks' flops in the flat
-design, which moves the mean by 35 ps. The other 28 ps lie between the top's own flops in the flat design (419.5 ps)
-and the sign-off run's mean over the top with the banks as views (391.7 ps). The bank's Liberty view gives its
-``clk`` pin 10.1 fF, and the bank's extraction 5.6 fF of wire on that net, so the pin load does not explain it; the
-cause of those 28 ps was not found in this session.
+The top's tree balances its bands to the midpoint of the bank view's minimum and maximum clock tree paths (156.5 and
+229.0 ps at SS). The minimum is set by the bank's five SRAM clocks, which are clocked one buffer stage ahead of its
+registers, so the midpoint lies before the bank's registers, and the top's flops end up ahead of the banks'.
 
 Duration
 --------

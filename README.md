@@ -18,9 +18,9 @@ Open, from the project's own scripts in that run:
 
 - Flat timing across both levels fails by 4.71 ps of setup at SS in the `func` and `mbist` modes, on the input
   budget of `rsp_ready` into the response egress. The flat run counts port budgets from the mean clock arrival over
-  the top's and the banks' registers (453.9 ps at SS), which lies 62 ps after the mean over the top's own registers
-  that the top's sign-off run uses (391.7 ps). Every path across the partition boundary passes (+8.3 ps at the
-  least), and hold passes (+9.99 ps).
+  the top's and the banks' registers (423.2 ps at SS), which lies 31.5 ps after the mean that the top's sign-off run
+  uses (391.7 ps), because the banks' flops sit 41 ps after the top's. Every path across the partition boundary
+  passes (+8.3 ps at the least), and hold passes (+9.99 ps).
 - `make checks` stopped at that failure, so the design counts and the cells by class did not run inside
   `make signoff`. The cell-class target also gave the top's script no synthesized netlist, and the script knew no
   class for the ECO's split buffer. Both faults are mended after the run; both checks passed when run by hand on the
