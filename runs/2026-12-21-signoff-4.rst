@@ -100,7 +100,8 @@ extraction and found nothing to repair::
    * - placed cells, utilization, die
      - 20,557, 56.1% of the core, 14,293 um2 (goal at most 14,300)
    * - wire, routing, DRC (258 rules), LVS
-     - 196,820 um; 0 violations, 0 markers judged, no short or open
+     - 196,820 um; 0 violations, 0 markers judged on the 36 of 156 windows that the deck ran (19,508 markers in 11
+       rules that stock cells break too, not judged), no short or open
    * - mutants all / control, coverage lines / branches
      - 100% / 95%, 100% / 100%
    * - exceptions, excepted endpoints
@@ -153,7 +154,8 @@ on the top's data slew, and the first that left no pin over the limit.
    * - placed cells, utilization, die
      - 29,261, 77.6% of the core, 81,266 um2 (goal at most 81,300)
    * - wire, routing, DRC (258 rules), LVS
-     - 242,218 um; 0 violations, 0 markers judged, no short or open
+     - 242,218 um; 0 violations, 0 markers judged on the 168 of 837 windows that the deck ran (447,043 markers in 17
+       rules that stock cells break too, not judged), no short or open
    * - mutants all / control, coverage lines / branches
      - 100% / 95%, 100% / 100% (one unreachable arm excluded)
    * - exceptions, excepted endpoints

@@ -57,7 +57,7 @@ Liberty views; the flat timing across both levels is the project's own script.
 | static IR drop, bank / top | 0.4% / 2.0% | 0.220% VDD, 0.190% VSS / 1.865% VDD, 1.813% VSS; both levels together 2.09%, 2.61% at 1.25 times the workload power, against 3% | signoff 4, 1739717 |
 | workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff 4, 1739717 |
 | scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 4, 1739717 |
-| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; clean / clean | signoff 4, 1739717 |
+| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; DRC clean on the windows that the sign-off deck ran (36 of 156 in the bank, 168 of 837 at the top; markers of the 11 and 17 rules that stock cells break too are not judged); LVS clean, traced metal to pins (ASAP7 has no LVS deck) | signoff 4, 1739717 |
 
 ## Test command
 
