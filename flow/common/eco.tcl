@@ -135,7 +135,7 @@ proc eco_split_net {block pin_name index report} {
   set mx [expr {($dx + $px) / 2.0 / $dbu}]
   set my [expr {($dy + $py) / 2.0 / $dbu}]
   # A midpoint over a hardened block or a macro moves to that macro's nearest edge, 1 um outside it, where rows are
-  # (the top's bist_invert crosses a bank from the west band to the column channel over the north band).
+  # (the top's bist_invert runs from the west band around u_bank0 to the column channel).
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
