@@ -99,7 +99,8 @@ bank-timing: $(BANK_PLACED)
 	done; done
 
 # Timing views for the top, one corner a session, so that each keeps its own clock-to-output. The routed views
-# carry the tree's insertion delay, which the top's tree allows for. The placed views let the top start early.
+# carry the tree's insertion delay, and beside each a file of the registers' mean clock arrival from the clk port,
+# to which the top balances its own registers. The placed views let the top start early.
 bank-views: $(BANK_VIEWS)/rmp_bank_slow.lib $(BANK_VIEWS)/rmp_bank_fast.lib $(BANK_VIEWS)/rmp_bank_typical.lib
 bank-views-placed: $(BANK_VIEWS)/placed/rmp_bank_slow.lib $(BANK_VIEWS)/placed/rmp_bank_fast.lib \
   $(BANK_VIEWS)/placed/rmp_bank_typical.lib

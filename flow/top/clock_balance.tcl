@@ -2,39 +2,47 @@
 # the east band's tap, read the constraints again and repair.
 #
 # Each band's tree is balanced within the band only. A band's clock arrives at its mean register arrival; a bank's
-# registers at the bank pin's arrival plus the bank's own insertion delay, taken from its slow timing view as the
-# mean of its min and max clock tree paths. The latest group sets the target, and each earlier group gets a chain
-# of buffers ahead of its tap, until it is within the tolerance or the rounds run out.
+# registers at the bank pin's arrival plus the mean clock arrival of the bank's registers from its clk port, which
+# the bank's view step writes beside its slow view. The latest group sets the target, and each earlier group gets a
+# chain of buffers ahead of its tap, until it is within the tolerance or the rounds run out.
+#
+# Arrivals count midway between early and late, as the port budgets' mean clock arrival counts them. The view's
+# clock tree paths are no measure of the bank's registers: their minimum is the bank's SRAM clock pins, a stage ahead
+# of the registers. Balanced to the midpoint of those paths and by late arrival, the top's registers sat 41 ps ahead
+# of the banks' in the flat design of signoff 4, which moved the flat port budgets' reference 31.5 ps later.
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
-# the bank's insertion delay at the slow corner, from its view
+# the clock arrival of the bank's registers at the slow corner, written with its slow view
 set bank_insertion ""
 foreach lib $::env(SLOW_LIB_FILES) {
   if {[string match *rmp_bank_slow.lib $lib]} {
-    set text [read [set file [open $lib]]]
-    close $file
-    set paths {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-      if {![regexp $pattern $text -> value]} {
-        utl::error FLW 145 "no $type in $lib"
-      }
-      lappend paths $value
+    set figures [file join [file dirname $lib] rmp_bank_slow_insertion.txt]
+    if {![file readable $figures]} {
+      utl::error FLW 145 "no $figures beside the bank's slow view"
     }
-    set bank_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    set text [read [set file [open $figures]]]
+    close $file
+    if {![regexp -line {^mean ([0-9.]+)$} $text -> bank_insertion]} {
+      utl::error FLW 153 "no mean clock arrival in $figures"
+    }
   }
 }
 if {$bank_insertion eq ""} {
   utl::error FLW 146 "no rmp_bank_slow.lib in SLOW_LIB_FILES"
 }
-utl::info FLW 147 "bank insertion delay at SS, mean of its clock tree paths: [format %.1f $bank_insertion] ps"
+utl::info FLW 147 "bank register clock arrival at SS from its clk port, mean: [format %.1f $bank_insertion] ps"
+
+# a pin's clock arrival midway between early and late
+proc clock_mean_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
 
 # mean slow-corner arrival of each group: a band's registers, found by their place in the band list, and a bank
-# row's clock pins plus the bank's insertion delay
+# row's clock pins plus the bank's register arrival
 proc clock_arrivals {block bank_insertion} {
   set ::clock_spread [dict create]
   set sums [dict create]
@@ -49,7 +57,7 @@ proc clock_arrivals {block bank_insertion} {
       dict set sums $band 0.0
     }
     dict incr counts $band
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [clock_mean_arrival $pin]
     dict set sums $band [expr {[dict get $sums $band] + $arrival}]
     if {![dict exists $::clock_spread $band]} {
       dict set ::clock_spread $band [list $arrival $arrival]
@@ -71,7 +79,7 @@ proc clock_arrivals {block bank_insertion} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+        set sum [expr {$sum + [clock_mean_arrival [get_pins $name]]}]
         incr count
       }
     }
