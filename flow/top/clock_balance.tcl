@@ -1,15 +1,16 @@
-# After the tree builder (POST_CTS_TCL at the top): balance the band trees and the banks, hang the register files on
-# the east band's tap, read the constraints again and repair.
+# After the tree builder (POST_CTS_TCL at the top): hang the register files on the east band's tap, balance the band
+# trees and the banks, read the constraints again and repair.
 #
 # Each band's tree is balanced within the band only. A band's clock arrives at its mean register arrival; a bank's
 # registers at the bank pin's arrival plus the mean clock arrival of the bank's registers from its clk port, which
 # the bank's view step writes beside its slow view. The latest group sets the target, and each earlier group gets a
 # chain of buffers ahead of its tap, until it is within the tolerance or the rounds run out.
 #
-# Arrivals count midway between early and late, as the port budgets' mean clock arrival counts them. The view's
-# clock tree paths are no measure of the bank's registers: their minimum is the bank's SRAM clock pins, a stage ahead
-# of the registers. Balanced to the midpoint of those paths and by late arrival, the top's registers sat 41 ps ahead
-# of the banks' in the flat design of signoff 4, which moved the flat port budgets' reference 31.5 ps later.
+# Arrivals count at the slow corner midway between early and late, as the port budgets' mean clock arrival counts
+# them. The view's clock tree paths are no measure of the bank's registers: their minimum is the bank's SRAM clock
+# pins, a stage ahead of the registers. Balanced to the midpoint of those paths and by late arrival, the top's
+# registers sat 41 ps ahead of the banks' in the flat design of signoff 4, which moved the flat port budgets'
+# reference 31.5 ps later.
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -36,14 +37,47 @@ if {$bank_insertion eq ""} {
 }
 utl::info FLW 147 "bank register clock arrival at SS from its clk port, mean: [format %.1f $bank_insertion] ps"
 
-# a pin's clock arrival midway between early and late
-proc clock_mean_arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+# A pin's clock arrival at the slow corner midway between early and late, counted by the procedure behind the port
+# budgets' mean arrival, which the constraints load. The session holds the slow and the fast corner, and a pin's
+# arrival properties take the latest and the earliest over both, which would mix the fast corner's early arrival in.
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  utl::error FLW 154 "the constraints did not load the clock arrival procedures"
 }
+proc clock_mean_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk slow]} {
+    utl::error FLW 155 "no rising clk arrival at the slow corner on [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+# The register files' clock pins each get a buffer of their own on the east band's tap, so that they are clocked
+# ahead of the band's registers, which covers their 50 ps of input hold. They go on before the bands are balanced,
+# since their load delays the east band's registers (by 8 ps when they went on after it).
+set tap_net [$block findNet clk_tap_east_out]
+if {$tap_net eq "NULL"} {
+  utl::error FLW 111 "no east band tap net clk_tap_east_out"
+}
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach pin $::sram_clock_pins {
+  set name [string map {. _ / _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 112 "register file clock buffers on [$tap_net getName]: [llength $::sram_clock_pins]"
 
 # mean slow-corner arrival of each group: a band's registers, found by their place in the band list, and a bank
 # row's clock pins plus the bank's register arrival
 proc clock_arrivals {block bank_insertion} {
+  # the arrivals that the path walk below reads exist only once timing is updated
+  sta::worst_slack_cmd max
   set ::clock_spread [dict create]
   set sums [dict create]
   set counts [dict create]
@@ -159,28 +193,7 @@ dict for {group arrival} [clock_arrivals $block $bank_insertion] {
     "registers behind the bank pins"}]
   utl::info FLW 151 "clock $group: mean [format %.1f $arrival] ps at SS, $spread"
 }
-
-# The register files' clock pins each get a buffer of their own on the east band's tap, so that they are clocked
-# ahead of the band's registers, which covers their 50 ps of input hold.
-set tap_net [$block findNet clk_tap_east_out]
-if {$tap_net eq "NULL"} {
-  utl::error FLW 111 "no east band tap net clk_tap_east_out"
-}
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach pin $::sram_clock_pins {
-  set name [string map {. _ / _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lassign [$pin getAvgXY] found x y
-  $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
-  $buffer setPlacementStatus PLACED
-}
 detailed_placement
-utl::info FLW 112 "register file clock buffers on [$tap_net getName]: [llength $::sram_clock_pins]"
 
 # port budgets count from the mean register arrival, which exists only now
 read_sdc $::env(POST_CTS_SDC)
