@@ -54,6 +54,11 @@ clock and no port constraint. The slow, typical and fast corners are 0.63 V at 1
      - ``<level>_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
      - modes ``func``, ``mbist``, ``shift``
      - copied from flow/constraints/
+   * - register clock arrival, bank only
+     - ``rmp_bank_slow_insertion.txt``, ``_typical_insertion.txt``, ``_fast_insertion.txt``
+     - slow, typical, fast
+     - ``make bank-views`` (flow/bank/views.tcl): the mean, least and greatest clock arrival of the bank's registers
+       from ``clk``, midway between early and late, macros left out; the top balances its tree against the slow one
    * - pin order, bank only
      - ``pin_order.txt``
      - all
@@ -169,7 +174,8 @@ Clock at the ports
 ------------------
 
 The top's clock tree balances its own registers against the banks' registers. A bank counts from its ``clk`` pin
-plus its insertion delay, the mean of the minimum and maximum clock tree paths of its slow view. Chip integration
+plus the mean clock arrival of its registers from that pin, midway between early and late, which the bank's view
+step writes beside each view (``rmp_bank_<corner>_insertion.txt``). Chip integration
 must balance the block's ``clk`` pin in the same way, with the mean register arrival below as the block's insertion
 delay. The sign-off figures include the ``BUFx2_ASAP7_75t_L`` driver on the clock pin and are the mean of early and
 late arrival. The Liberty figures are taken from the pin with no driver and no derate.

@@ -309,10 +309,13 @@ between the banks, and the south, north and west edges. Its tree is built in two
 and flow/top/clock_balance.tcl). A trunk of placed buffers runs from the ``clk`` port up the column channel to the
 centre of the array and from there along the channels; each band has a tap buffer at its centre that drives a net
 of its own, and each row of banks a buffer between its two clock pins. The tree builder then builds one tree on each
-band's net, inside the band. After the tree, the bands and the banks are balanced: a bank's registers count from
-its clock pin plus its insertion delay, the mean of the minimum and maximum clock tree paths of its slow timing
-view, and each early group gets a chain of buffers ahead of its tap. The register files hang on the east band's
-tap, one buffer each, ahead of its registers. The SDC is read again at both levels once the tree is built, so that
+band's net, inside the band. After the tree, the register files hang on the east band's tap, one buffer each, ahead of
+its registers, and then the bands and the banks are balanced: a band counts from the mean arrival of its registers,
+and a bank's registers from its clock pin plus the mean clock arrival of the bank's registers from that pin, which
+the bank's view step writes beside each view (``rmp_bank_<corner>_insertion.txt``). Every arrival is taken at SS
+midway between early and late, as the port budgets count it, and each early group gets a chain of buffers ahead of
+its tap. The view's clock tree paths are not used: their minimum is the bank's SRAM clock pins, a stage ahead of
+the registers. The SDC is read again at both levels once the tree is built, so that
 the port budgets count from the mean clock arrival at the registers.
 
 Scan chains are stitched after global placement. Each bank has four chains of 915 flops, ordered by place with the

@@ -6,7 +6,8 @@ HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 
 .PHONY: handoff signoff signoff-bank signoff-top signoff-scripts signoff-sims
 
-# Views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order.
+# Views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the pin order,
+# and for the bank its registers' mean clock arrival per corner, against which the top balances its tree.
 # The kit's extraction rules have one corner, so the three SPEF files hold the same extraction. The Liberty views get
 # their supply pins as pg_pins on the way.
 handoff: bank-eco bank-views top-eco top-views top-power-sources
@@ -15,6 +16,8 @@ handoff: bank-eco bank-views top-eco top-views top-power-sources
 	cp $(HANDOFF_BANK_RESULTS)/6_final.v $(HANDOFF)/rmp_bank/rmp_bank.v
 	for corner in slow fast typical; do cp $(HANDOFF_BANK_RESULTS)/6_final.spef $(HANDOFF)/rmp_bank/rmp_bank_$$corner.spef; done
 	cp $(HANDOFF_BANK_VIEWS)/rmp_bank.lef $(HANDOFF_BANK_RESULTS)/scan_chains.txt $(HANDOFF)/rmp_bank/
+	cp $(HANDOFF_BANK_VIEWS)/rmp_bank_slow_insertion.txt $(HANDOFF_BANK_VIEWS)/rmp_bank_fast_insertion.txt \
+	  $(HANDOFF_BANK_VIEWS)/rmp_bank_typical_insertion.txt $(HANDOFF)/rmp_bank/
 	for corner in slow fast typical; do $(or $(PYTHON_EXE),python3) $(SIGNOFF_ROOT)/scripts/liberty_pg_pins.py \
 	  $(HANDOFF_BANK_VIEWS)/rmp_bank_$$corner.lib $(HANDOFF)/rmp_bank/rmp_bank_$$corner.lib || exit 1; done
 	cp $(SIGNOFF_ROOT)/flow/constraints/rmp_bank_*.sdc $(SIGNOFF_ROOT)/flow/bank/pin_order.txt $(HANDOFF)/rmp_bank/

@@ -91,7 +91,7 @@ Other targets:
 | `make bank-early` | `signoff run --early` on the placed bank |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-timing`, `make top-early` | the same for the top, with its own closure ECO stage |
 | `make top-power-sources` | the bump feed points for the IR check, from the floorplan |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode, chain lists and the bank's pin order in build/handoff (doc/integration.rst) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode, chain lists, the bank's pin order and its registers' clock arrival in build/handoff (doc/integration.rst) |
 | `make scan-check-bank`, `make scan-check-top` | every chain traced from `scan_in` to `scan_out`, lengths, lockup latches |
 | `make scan-shift` | the shift simulation of all 16 chains on the final netlists of both levels (Verilator) |
 | `make mbist-joined` | MBIST through the TAP on the joined final netlists, once clean and once with a stuck-at fault in each macro type (Verilator, about 45 minutes) |
