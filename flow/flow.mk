@@ -75,7 +75,7 @@ $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco NUM_CORES=8 \
 	  ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_SDC=$(BANK_ROOT)/flow/constraints/rmp_bank_func.sdc \
 	  ECO_RESULTS=$(BANK_ECO_RESULTS) ECO_REPORTS=$(BANK_ECO_REPORTS) \
-	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=0
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/5_route.sdc
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK_ECO_RESULTS)/scan_chains.txt
 	cat $(BANK_ECO_REPORTS)/eco.rpt

@@ -188,9 +188,14 @@ dict for {net pin} $split_nets {
 }
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+# Setup is repaired to the level's margin (ECO_SETUP_MARGIN, 0 when unset). The top takes 15 ps: a path from a
+# bank's output times about 7 ps worse in the project's flat timing, which reads the bank's netlist and its sign-off
+# extraction, than against the bank's timing view (signoff 4: +15.4 ps at the top's sign-off, +8.3 ps flat; the top
+# of the trial run before signoff 5: +3.5 ps in this stage, -3.2 ps flat on the flow's extraction).
 # Setup repair can stop on a net whose global route it can't read back (RSZ-0074, seen on a small test block whose
 # setup was missed); the stage then goes on with what it has, and the report says so.
-if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap} message]} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
   set file [open $report a]
   puts $file "setup repair stopped: $message"
   close $file
