@@ -7,10 +7,10 @@ domain on ``clk`` at 1.0 GHz and a TAP domain on ``tck``. It contains four insta
 ``u_bank1`` and ``u_bank3`` mirrored (MY), so that every bank's pin edge faces the centre channel. Both levels are
 handed over with their own views, and the bank's views are those the top was built and timed with.
 
-The figures below come from the fourth whole sign-off run (signoff 4, runs/2026-12-21-signoff-4.rst), made from a
-clean checkout of commit 1739717, in which both levels are signed off (``SIGNOFF PASS``). This is release 1.0. The
-project's flat timing across both levels is open in that run by 4.71 ps on the input budget of ``rsp_ready`` (see
-`Clock at the ports`_). Figures that change from run to run are given in tables, each of which names its run.
+The figures below come from the fifth whole sign-off run (signoff 5, runs/2026-12-21-signoff-5.rst), made from a
+clean checkout of commit 8312f2a, in which both levels are signed off (``SIGNOFF PASS``) and the project's own
+scripts, flat timing across both levels among them, pass. This is release 1.1. Figures that change from run to run
+are given in tables, each of which names its run.
 
 Hand-off views
 --------------
@@ -68,7 +68,7 @@ clock and no port constraint. The slow, typical and fast corners are 0.63 V at 1
      - ``shift``
      - flow/common/scan_stitch.tcl at global placement (see Linosa-RMP test modes, section Scan chains)
 
-The LEF and the three Liberty views of both levels from signoff 4 were read against their databases with
+The LEF and the three Liberty views of both levels from signoff 5 were read against their databases with
 scripts/read_views.py, the top's with the bank's slow view and the kit's register-file views as macro views, and
 agree with them (runs/2026-12-21-views-read.rst). Signoff 2 handed over fewer views: the bank came from its routed
 database without the ECO stage, each level had one SPEF file (``<level>.spef``), and the top had no LEF and no
@@ -165,7 +165,7 @@ from the router's cycle-1 logic, and its lookup result feeds the tracker's cycle
      - constant 1
 
 Every functional input of the bank is registered at the boundary, and every output leaves a register. In the slow
-Liberty view of signoff 4 the inputs need -79.8 to 1,010.9 ps of setup and 72.6 to 164.4 ps of hold, rise or fall,
+Liberty view of signoffs 4 and 5 (the same file) the inputs need -79.8 to 1,010.9 ps of setup and 72.6 to 164.4 ps of hold, rise or fall,
 and the outputs follow ``clk`` by 314.1 to 428.8 ps at the smallest load. The largest setup and hold belong to
 ``scan_en``, which fans out to every scan flop. It is a constant in every mode. ``scan_mode`` has no arc,
 because no cell reads it.
@@ -180,7 +180,7 @@ must balance the block's ``clk`` pin in the same way, with the mean register arr
 delay. The sign-off figures include the ``BUFx2_ASAP7_75t_L`` driver on the clock pin and are the mean of early and
 late arrival. The Liberty figures are taken from the pin with no driver and no derate.
 
-.. list-table:: Clock at the ports, signoff 4 (runs/2026-12-21-signoff-4.rst)
+.. list-table:: Clock at the ports, signoff 5 (runs/2026-12-21-signoff-5.rst)
    :header-rows: 1
 
    * - figure
@@ -195,41 +195,47 @@ late arrival. The Liberty figures are taken from the pin with no driver and no d
      - 10.3 ps
      - 9.3 ps
      - 8.6 ps
+   * - ``rmp_bank``, mean clock arrival of the registers from ``clk``, no driver and no derate
+       (``rmp_bank_<corner>_insertion.txt``)
+     - 210.4 ps
+     - 161.8 ps
+     - 134.6 ps
    * - ``rmp_bank``, minimum and maximum clock tree path, rising (Liberty)
      - 156.5, 229.0 ps
      - 123.4, 177.2 ps
      - 105.3, 148.3 ps
    * - ``linosa_rmp``, mean arrival of ``clk`` at the registers (sign-off)
-     - 391.7 ps
-     - 308.9 ps
-     - 260.6 ps
+     - 384.9 ps
+     - 302.1 ps
+     - 253.9 ps
    * - ``linosa_rmp``, port-register skew on ``clk``, 383 registers (sign-off, bar 50 ps)
-     - 30.7 ps
-     - 21.8 ps
-     - 25.3 ps
+     - 43.4 ps
+     - 18.2 ps
+     - 17.3 ps
    * - ``linosa_rmp``, mean arrival of ``tck`` at the registers (sign-off)
-     - 73.6 ps
-     - 55.8 ps
+     - 73.5 ps
+     - 55.7 ps
      - 45.6 ps
    * - ``linosa_rmp``, port-register skew on ``tck``, 22 registers (sign-off, bar 1.0 ns)
-     - 11.9 ps
-     - 6.5 ps
-     - 4.2 ps
+     - 12.0 ps
+     - 6.6 ps
+     - 4.3 ps
 
-The worst clock slew at TT is 37.0 ps in the bank and 36.6 ps at the top, with no clock pin over the bar of 60 ps.
+The worst clock slew at TT is 37.0 ps in the bank and 36.3 ps at the top, with no clock pin over the bar of 60 ps.
 
 The sign-off run of the top counts the mean arrival over the top's own registers, with each bank as its timing view.
-Inside the banks the registers are clocked later: in the project's flat timing, which reads both netlists, the banks'
-flops arrive at a mean of 432.7 ps at SS and the top's at 391.5 ps, so the mean over both is 423.2 ps. Counted from
-that later mean, the input budget of ``rsp_ready`` misses by 4.71 ps in the flat run; counted from the top's mean it
-would have about +27 ps (an estimate from these figures, runs/2026-12-21-signoff-4.rst). Chip integration should take 391.7 ps at SS as the block's insertion delay, the figure that the
-block is signed off against; this item is open.
+In the project's flat timing, which reads both netlists, the mean takes in the banks' registers as well: at SS the
+banks' flops arrive at a mean of 408.8 ps and the top's at 384.7 ps, so the mean over both is 403.2 ps, 18.3 ps after
+the top's own. The top's tree is balanced to the banks' registers in the clock tree step, on placement parasitics;
+after routing the top's long clock wires are faster than that estimate, which leaves the 24 ps. Counted from the
+later mean, every input budget still passes (the least, ``rsp_ready``, by 9.69 ps in signoff 5). Chip integration
+should take 384.9 ps at SS as the block's insertion delay, the figure that the block is signed off against.
 
 The bank's minimum clock tree path is set by its five SRAM clock pins, which are clocked one buffer stage ahead of the
-registers. The top's Liberty views of signoff 4 give a clock tree path of 215.7 ps (maximum) and 240.6 ps (minimum)
-at SS: it ends at the banks' ``clk`` pins and leaves out the banks' own trees, and its minimum exceeds its maximum, as
-in the trial view of signoff 2. The top's Liberty view is therefore no measure of its insertion delay; use the
-sign-off figures above (runs/2026-12-21-views-read.rst).
+registers, so the view's clock tree paths are no measure of the bank's register arrival; the file beside the views
+gives it. The top's Liberty views of signoff 5 give a clock tree path of 230.2 ps (minimum) and 424.5 ps (maximum) at
+SS, and at TT and FF a minimum above the maximum (184.3 and 152.2 ps, 157.2 and 130.1 ps). The top's Liberty view is
+therefore no measure of its insertion delay; use the sign-off figures above (runs/2026-12-21-views-read.rst).
 
 Physical
 --------
@@ -241,10 +247,10 @@ All 132 signal pins of the bank are on its east edge on M4, 0.240 um deep and 0.
 in groups 2.16 um apart, from south to north lookup, MBIST, clock, reset, scan and notice (``pin_order.txt``). The
 bank's LEF obstructs M1 to M6 and the threshold-voltage layers over one rectangle, from (1.296, 0.181) to
 (124.848, 112.343) um in the bank's own coordinates. The rectangle reaches the east edge and covers the pin shapes on
-M4, and the top's router of signoff 4 reached every pin with no violation. A strip of 1.296 um on the west edge,
+M4, and the top's router of signoff 5 reached every pin with no violation. A strip of 1.296 um on the west edge,
 2.137 um on the north edge and 0.181 um on the south edge is left free on every layer. M7 to M9 are free over the
 banks. The wiring of signoff 2 was read against the banks' obstructions: no signal crossed a bank, and the top ran only
-its M7 supply pairs over them (runs/2026-12-21-views-read.rst). The wiring of signoff 4 was not read so.
+its M7 supply pairs over them (runs/2026-12-21-views-read.rst). The wiring of signoffs 4 and 5 was not read so.
 
 The top's pins lie on all four edges, on M5 to the south and north and on M4 to the east and west. Its M8 and M9
 mesh covers the whole die, so the chip can route nothing over the block.
@@ -263,7 +269,7 @@ power. The drops of the two levels add, so the limit is shared as 2.0% for the t
 specification, section Power). The sign-off analysis is static at TT on the workload's power, with the top fed at
 seven points along each M9 strap of every bump and the bank fed at its M6 pins.
 
-.. list-table:: Static drop, signoff 4 (runs/2026-12-21-signoff-4.rst)
+.. list-table:: Static drop, signoff 5 (runs/2026-12-21-signoff-5.rst)
    :header-rows: 1
 
    * - level

@@ -1,11 +1,10 @@
-Linosa-RMP release 1.0
+Linosa-RMP release 1.1
 ======================
 
-Release 1.0 is the design as built by ``make signoff`` from a clean checkout of commit 1739717, in the run
-recorded in runs/2026-12-21-signoff-4.rst (signoff 4). The annotated tag ``v1.0`` stands on the commit that adds
-that run's records. That commit changes no input of the flow or of a sign-off run: only records, documents, the
-``make checks`` target and the cell-class script, whose faults kept two checks from running in that run. Every
-figure of the README's table of targets names its run and commit.
+Release 1.1 is the design as built by ``make signoff`` from a clean checkout of commit 8312f2a, in the run recorded
+in runs/2026-12-21-signoff-5.rst (signoff 5). The annotated tag ``v1.1`` stands on the commit that adds that run's
+records; that commit and the ones between change no input of the flow or of a sign-off run, only records and
+documents. Every figure of the README's table of targets names its run and commit.
 
 Verdicts
 --------
@@ -14,7 +13,7 @@ Verdicts
    :header-rows: 1
 
    * - level
-     - sign-off command's verdict in signoff 4
+     - result in signoff 5
      - open items
    * - ``rmp_bank``
      - ``SIGNOFF PASS rmp_bank``: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -22,27 +21,42 @@ Verdicts
    * - ``linosa_rmp``
      - ``SIGNOFF PASS linosa_rmp``: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
      - none
-   * - project's own scripts (flat timing, cell and macro counts, chain trace, shift, joined MBIST, four-state)
-     - flat timing FAIL (setup -4.71 ps); chain trace, scan shift, joined MBIST and four-state simulation pass; design counts and cells by class did not run in ``make signoff`` and pass when run by hand on its results
-     - flat timing; the two checks to be run inside ``make signoff``
+   * - project's own scripts (flat timing, cell and macro counts, cells by class, chain trace, shift, joined MBIST,
+       four-state)
+     - all passed inside ``make signoff``: flat timing setup +9.69 ps and hold +5.80 ps; 111,630 cells
+     - none
 
-Open items:
+Changes from release 1.0
+------------------------
 
-- Flat timing across both levels misses by 4.71 ps of setup at SS in the ``func`` and ``mbist`` modes, on the input
-  budget of ``rsp_ready`` into the response egress. The flat run counts the port budgets from the mean clock arrival
-  over the top's and the banks' registers (423.2 ps at SS), which lies 31.5 ps after the mean that the top's sign-off
-  constraints count from (391.7 ps), because the banks' flops sit 41 ps after the top's. Every path across the
-  partition boundary passes (+8.3 ps at the least), and hold passes. The top's tree balances to the midpoint of the
-  bank view's clock tree paths, which the bank's SRAM clocks pull early; balancing to the banks' register arrival, or
-  more margin in the ``rsp_ready`` logic, is the fix to try in the next clean ``make signoff``.
-- ``make checks`` stopped at that failure, so the design counts and the cells by class did not run inside
-  ``make signoff``. The target now runs every check, and gives the cell-class script the top's synthesized netlist,
-  which it lacked since the top's database moved to the ECO folder; the script now knows the ECO's split buffer.
-  Both checks passed when run by hand on the run's results (111,489 cells, 6.2% over the plan of about 105,000).
+- The top's clock tree balances its registers against the banks' registers: a bank counts from its ``clk`` pin plus
+  the mean clock arrival of its registers from that pin, which the bank's view step now writes beside each view, and
+  every group is counted at SS midway between early and late, as the port budgets count it. Release 1.0 balanced to
+  the midpoint of the bank view's clock tree paths, which the bank's SRAM clocks pull early, and its flat timing
+  failed by 4.71 ps on the input budget of ``rsp_ready``.
+- The top's ECO stage repairs setup to 15 ps against the top's extraction (0 before), since a path from a bank's
+  output timed 6.7 ps worse in the flat run than against the bank's view in the trial run of the new balance
+  (runs/2026-12-21-balance-trial.rst).
+- ``make handoff`` adds the bank's registers' clock arrival per corner.
+- Top figures against release 1.0: setup +15.33 ps (+15.4), hold +3.26 ps at FF (+2.85), port-register skew 43.4 ps
+  (30.7), mean clock arrival at SS 384.9 ps (391.7), 29,402 placed cells (29,261). The bank is unchanged.
+
+Weaknesses
+----------
+
+- The top's port-register skew at SS, 43.4 ps, is within 6.6 ps of the bar of 50 ps.
+- After routing the top's registers sit 24 ps ahead of the banks' in the flat design; the flat port budgets'
+  reference lies 18.3 ps after the top's own. The clock tree step balances on placement parasitics, which make the
+  top's long clock wires slower than routed.
+- The cause of the gap between the bank's timing view and its netlist on paths from the bank's outputs is not found;
+  the top's setup margin of 15 ps covers it.
 - The sign-off command times the top with the banks as Liberty views. Timing across the partition boundary with the
-  banks' own netlists and extractions is the project's flat script alone (the first item).
-- The top's Liberty view gives a clock tree path that ends at the banks' ``clk`` pins, so it is no measure of the top's
-  insertion delay; chip integration takes the sign-off figure (Linosa-RMP integration, section Clock at the ports).
+  banks' own netlists and extractions is the project's flat script alone.
+- The top's Liberty view gives a clock tree path that ends at the banks' ``clk`` pins, and at the typical and fast
+  corners its minimum exceeds its maximum, so it is no measure of the top's insertion delay; chip integration takes
+  the sign-off figure (Linosa-RMP integration, section Clock at the ports).
+
+Release 1.0 (tag ``v1.0``, signoff 4, runs/2026-12-21-signoff-4.rst) had both levels signed off and flat timing open.
 
 Contents
 --------
@@ -67,7 +81,7 @@ Contents
    * - run table, run records, layout pictures, the sign-off figures of each whole run
      - runs/
    * - hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of
-       three modes, chain lists, the bank's pin order)
+       three modes, chain lists, the bank's pin order and its registers' clock arrival at three corners)
      - written by ``make handoff`` into build/handoff; not committed (Linosa-RMP integration, section Hand-off views)
 
 Estimates

@@ -455,8 +455,8 @@ The top has 15 exceptions over its three modes, which cover 141 endpoints in eac
 constraints also held a ``set_false_path -hold`` from the two reset ports in each mode. The ports have no input
 delay, so it removed no check in any mode, and it was taken out. Sign-off counts the ``set_case_analysis`` commands
 among its exceptions as well (8 at the top and 10 in the bank), so its signoff 2 figures were 26 exceptions and 690
-excepted endpoints at the top, with the reset line included. In signoff 4 (runs/2026-12-21-signoff-4.rst) they were
-23 exceptions and 423 excepted endpoints at the top, and 10 and 0 in the bank.
+excepted endpoints at the top, with the reset line included. In signoffs 4 and 5 (runs/2026-12-21-signoff-5.rst) they
+were 23 exceptions and 423 excepted endpoints at the top, and 10 and 0 in the bank.
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The
@@ -485,7 +485,7 @@ The tracker costs about 455 cells an entry, and ``TRACKER_DEPTH`` is 35, the dep
 nearest to 105,000 cells at the first synthesis. The figures come from the ORFS synthesis of each level
 (runs/2026-12-20-cell-count.rst).
 
-The signoff 4 layout (runs/2026-12-21-signoff-4.rst) has 111,489 placed cells, 6.2% over the plan and inside the
+The signoff 5 layout (runs/2026-12-21-signoff-5.rst) has 111,630 placed cells, 6.3% over the plan and inside the
 10% band that the design check holds it to. The table counts them by class on the final database of each level,
 with the bank taken four times in the whole design, and gives the whole design of signoff 2
 (runs/2026-12-21-signoff-2.rst) beside it. Cells that remain from synthesis are found by name in the synthesized
@@ -515,23 +515,23 @@ produced the figures.
      - 75,933
    * - clock tree
      - 673
-     - 633
-     - 3,325
+     - 638
+     - 3,330
      - 3,199
    * - hold buffers
      - 622
-     - 3,345
-     - 5,833
+     - 3,486
+     - 5,974
      - 10,925
    * - setup repair
      - 0
-     - 12
-     - 12
+     - 11
+     - 11
      - 15
    * - slew and load repair
      - 1,098
-     - 1,758
-     - 6,150
+     - 1,754
+     - 6,146
      - 6,138
    * - port buffers
      - 122
@@ -555,8 +555,8 @@ produced the figures.
      - 240
    * - placed cells
      - 20,557
-     - 29,261
-     - 111,489
+     - 29,402
+     - 111,630
      - 116,446
    * - synthesized standard cells
      - 19,980
@@ -606,7 +606,7 @@ own groups.
      - 171
      - 171
      - 2,850
-     - 2,674
+     - 2,672
      - 3,534
      - 7,742
    * - SRAM or register file input
@@ -626,31 +626,35 @@ own groups.
    * - top ports
      - 0
      - 0
-     - 336
-     - 345
-     - 336
+     - 413
+     - 377
+     - 413
      - 316
    * - functional
      - 0
      - 0
-     - 129
-     - 1,242
-     - 129
+     - 196
+     - 1,229
+     - 196
      - 124
    * - more than one group
      - 2
      -
-     - 30
+     - 27
      -
-     - 38
+     - 35
      - 423
    * - all
      - 622
      - 314
-     - 3,345
-     - 4,264
-     - 5,833
+     - 3,486
+     - 4,281
+     - 5,974
      - 10,925
+
+Against signoff 4 the top has 141 more hold buffers (3,486 against 3,345), 77 of them on paths from its ports and 67
+on functional paths. Between the two runs the top's tree was balanced anew against the banks' registers, which put
+the banks' registers 17 ps earlier against the top's in the routed design.
 
 Floorplan
 ---------

@@ -115,7 +115,7 @@ top's clock branch and the bank's, and adds no shift cycle.
 
 Each bank chain holds 915 flops, 3,660 in each bank. The top's 4,404 scan flops are divided so that the chains are
 equal within one flop. Chains 0 to 3 hold 276 top flops and chains 4 to 15 hold 275. The mean length is 1,190.25
-flops, well within the specification's 10%. The figures are those of signoff 4 (runs/2026-12-21-signoff-4.rst), as
+flops, well within the specification's 10%. The figures are those of signoff 5 (runs/2026-12-21-signoff-5.rst), as
 the stitch wrote them at global placement and as ``make scan-check-top`` traced them in the final databases.
 
 Every scan flop is an ``SDFH`` cell, which has only a QN output, so each stage inverts the bit that it passes on. The
@@ -236,8 +236,8 @@ The stitch step (flow/common/scan_stitch.tcl) writes each level's chain list at 
 folder beside it, and ``make top-place`` writes ``build/flow/linosa_rmp/results/asap7/linosa_rmp/base/scan_chains.txt``.
 ``make handoff`` copies both lists to the hand-off folder of each level. Later stages keep the names, and
 every flop and latch in the lists of signoff 2 is found under the same name in that run's final netlists. The lists
-of signoff 4 were not compared so by name; that run's shift simulation read the top's list with its final netlists
-and flushed every chain.
+of signoffs 4 and 5 were not compared so by name; each run's shift simulation read the top's list with its final
+netlists and flushed every chain.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +273,9 @@ The functional outputs toggle while the chains shift and carry no meaning, and t
 any value. The project's shift simulation holds them low and checks every chain with a flush: 0011 repeated until
 every chain is full, then a single 1 on each chain, expected back after *L* cycles with the polarity above.
 
-The shift mode is timed at 100 MHz at every corner. In signoff 4 it closed at the top with setup +313.1 ps at SS and
-hold +8.26 ps at SS and +2.85 ps at FF, and in the bank with setup +6.72 ns and hold +7.6 ps at FF. The flat timing
-across both levels, which includes the chains' crossings into the banks, held +21.56 ps of hold at SS and +9.20 ps at
+The shift mode is timed at 100 MHz at every corner. In signoff 5 it closed at the top with setup +312.6 ps at SS and
+hold +6.48 ps at SS and +3.26 ps at FF, and in the bank with setup +6.72 ns and hold +7.6 ps at FF. The flat timing
+across both levels, which includes the chains' crossings into the banks, held +12.25 ps of hold at SS and +5.80 ps at
 FF in the shift mode.
 
 Capture
@@ -436,7 +436,8 @@ MBIST). The testbench measures from the Update-DR to the first capture that read
 ``tck`` cycles (120 ``clk`` cycles), so its figures can exceed the test itself by up to 120 cycles. The figures below
 come from the bench run ``test=mbist`` of signoff 2 on the RTL, and the same run on the final netlists of both
 levels, from four starts each, gave the same figures (runs/2026-12-21-signoff-2.rst). The RTL has not changed since;
-in signoff 4 the bench gave 21,910 cycles for the first row again, and the gate-level runs of both levels passed.
+in signoffs 4 and 5 the bench gave 21,910 cycles for the first row again, and the gate-level runs of both levels
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +519,10 @@ Results on the final netlists
 -----------------------------
 
 The scan shift simulation through all 16 chains of the joined final netlists of both levels (``make scan-shift``)
-passed every chain in signoff 4, the release run (runs/2026-12-21-scan-shift.txt), as it had in signoff 2. The MBIST
-test passed on each level's final netlist in sign-off's gate-level simulation of signoff 4, from four starts each,
-with the other level as RTL; that run reports no cycle count. On the joined final netlists of signoff 4 (the top's with four copies of the bank's,
+passed every chain in signoff 5, the release run (runs/2026-12-21-scan-shift.txt), as it had in signoffs 2 and 4.
+The MBIST test passed on each level's final netlist in sign-off's gate-level simulation of signoff 5, from four
+starts each, with the other level as RTL; that run reports no cycle count. On the joined final netlists of signoff 5
+(the top's with four copies of the bank's,
 ``make mbist-joined``), MBIST started through the TAP passed in 21,870 cycles, and a stuck-at fault in one macro of
 each type was read back as exactly its own fail bit (runs/2026-12-21-joined-netlists.rst). The runs that show the two
 scripts failing, on a wrong expected fail bit and on a broken chain, were made on the netlists of signoff 2 and are

@@ -1,6 +1,16 @@
 MBIST and scan shift on the joined final netlists
 =================================================
 
+Signoff 5 (release 1.1)
+-----------------------
+
+``make signoff`` of signoff 5 (runs/2026-12-21-signoff-5.rst, commit 8312f2a) ran both scripts on that run's final
+netlists. The bank's netlist is that of signoff 4; the top's differs from it by the new clock balance and eight
+cells of the ECO stage. Both results are line for line those of signoff 4 below, but for the netlist paths: MBIST
+passed 5 of 5 runs, each in 21,870 cycles, the four faults read back as fail bits 5, 14, 20 and 21 alone, and the
+shift run flushed all 16 chains in 2,422 cycles. runs/2026-12-21-scan-shift.txt now holds the shift report of
+signoff 5.
+
 Signoff 4 (release 1.0)
 -----------------------
 

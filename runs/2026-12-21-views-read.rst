@@ -1,6 +1,44 @@
 Hand-off views read against their layouts
 ==========================================
 
+Signoff 5 (release 1.1)
+-----------------------
+
+The hand-off views of both levels from signoff 5 (runs/2026-12-21-signoff-5.rst) were read against each level's
+ECO database in the clone of that run, with the same two commands as for signoff 4 below. Both ended
+``read_views: the views agree with the database`` with exit status 0. The bank's LEF and Liberty views are those of
+signoff 4, byte for byte, and read the same. The top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup
+     - hold
+     - clock to output
+     - clock tree path, minimum and maximum
+   * - ``linosa_rmp`` slow, ``clk``
+     - -361.4 to 2,110.1 ps
+     - 23.4 to 389.2 ps
+     - 469.1 to 827.9 ps
+     - 230.2, 424.5 ps
+   * - ``linosa_rmp`` typical, ``clk``
+     - -278.7 to 1,520.6 ps
+     - 6.7 to 299.0 ps
+     - 362.0 to 630.8 ps
+     - 184.3, 152.2 ps
+   * - ``linosa_rmp`` fast, ``clk``
+     - -226.7 to 1,257.2 ps
+     - 0.4 to 242.9 ps
+     - 298.4 to 514.9 ps
+     - 157.2, 130.1 ps
+
+The top's pins, supply shapes, obstructions and clock pins read as in signoff 4; the Liberty area is 34,497.2 um2.
+At the typical and fast corners the top's minimum clock tree path again exceeds its maximum, so the view is still no
+measure of the top's insertion delay (Linosa-RMP integration, section Clock at the ports). The bank's register clock
+arrival files, new in this hand-off, were not read by the script. The GDS, netlists, SPEF, SDC and chain lists of
+signoff 5 were not read by it either.
+
 Signoff 4 (release 1.0)
 -----------------------
 

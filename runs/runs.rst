@@ -189,8 +189,38 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-21-signoff-4.rst
+   * - balance-trial (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout with the top's tree balanced to the banks' registers, whole sign-off (PASS), stopped during the simulations; flat timing -3.24 ps
+     - +3.49
+     - 0
+     - +2.40
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-balance-trial.rst
+   * - signoff-5 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO, whole sign-off (PASS)
+     - +57.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-21-signoff-5.rst
+   * - signoff-5 (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout, ECO with setup repaired to 15 ps, whole sign-off (PASS); every project script passes, flat timing +9.69 ps
+     - +15.33
+     - 0
+     - +3.26
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-21-signoff-5.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
-databases of signoff 4) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
-signoff 4 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+databases of signoff 5) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
+signoff 5 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.

@@ -6,19 +6,19 @@ linosa_rmp,bench_notices_per_kcycle,1000
 linosa_rmp,bench_requests_per_kcycle,1000
 linosa_rmp,bench_workload_end_ns,3993
 linosa_rmp,bench_workload_start_ns,993
-linosa_rmp,cell_area_um2,4245.17
+linosa_rmp,cell_area_um2,4254.12
 linosa_rmp,core_area_um2,80036.4
 linosa_rmp,die_area_um2,81266.5
 linosa_rmp,excepted_endpoints,423
 linosa_rmp,exceptions,23
-linosa_rmp,hold_slack_ns,0.00285
+linosa_rmp,hold_slack_ns,0.003255
 linosa_rmp,max_delays_ns,1
 linosa_rmp,period_ns,1
-linosa_rmp,power_mw,144.773
-linosa_rmp,setup_slack_ns,0.015408
+linosa_rmp,power_mw,144.806
+linosa_rmp,setup_slack_ns,0.01533
 linosa_rmp,synth_cells,25319
 linosa_rmp,timed_endpoints,29193
-linosa_rmp,wire_length_um,242218
+linosa_rmp,wire_length_um,242227
 rmp_bank,bench_cycles,4200
 rmp_bank,bench_early_read_cycles,6
 rmp_bank,bench_mbist_cycles,21910

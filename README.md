@@ -10,54 +10,60 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
-**Version 1.0** (doc/release.rst). Both levels are signed off: one `make signoff` from a clean checkout of commit
-1739717 gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp` (signoff 4, runs/2026-12-21-signoff-4.rst).
-signoff/pending holds no row.
+**Version 1.1** (doc/release.rst). Both levels are signed off and every project script passes: one `make signoff`
+from a clean checkout of commit 8312f2a gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp`, and flat timing,
+the design counts, the cells by class, the chain trace, the scan shift, the joined MBIST and the four-state
+simulation all passed (signoff 5, runs/2026-12-21-signoff-5.rst). signoff/pending holds no row.
 
-Open, from the project's own scripts in that run:
+Release 1.1 differs from 1.0 in the top's clock tree, which now balances the top's registers against the banks'
+registers (the bank's view step writes their mean clock arrival), and in the top's ECO stage, which repairs setup to
+15 ps. Flat timing, which failed by 4.71 ps in release 1.0, passes by 9.69 ps.
 
-- Flat timing across both levels fails by 4.71 ps of setup at SS in the `func` and `mbist` modes, on the input
-  budget of `rsp_ready` into the response egress. The flat run counts port budgets from the mean clock arrival over
-  the top's and the banks' registers (423.2 ps at SS), which lies 31.5 ps after the mean that the top's sign-off run
-  uses (391.7 ps), because the banks' flops sit 41 ps after the top's. Every path across the partition boundary
-  passes (+8.3 ps at the least), and hold passes (+9.99 ps).
-- `make checks` stopped at that failure, so the design counts and the cells by class did not run inside
-  `make signoff`. The cell-class target also gave the top's script no synthesized netlist, and the script knew no
-  class for the ECO's split buffer. Both faults are mended after the run; both checks passed when run by hand on the
-  run's results.
+Thin margins and known weaknesses, from that run:
+
+- The top's port-register skew at SS is 43.4 ps against a bar of 50 ps (30.7 ps in release 1.0): the bands end the
+  balance up to 19 ps apart.
+- After routing the top's registers still sit 24 ps ahead of the banks' (41 ps in release 1.0; mean clock arrival
+  at SS in the flat design, 384.7 against 408.8 ps): the clock tree step balances on placement parasitics, and
+  routing makes the top's long clock wires faster than estimated. Flat timing counts port budgets from the mean over
+  both levels (403.2 ps), 18.3 ps after the top's own (384.9 ps), so the top's input budgets lose that much of their
+  margin in the flat run.
+- A path from a bank's output timed 6.7 ps worse in the flat run than against the bank's timing view in the trial
+  run; the top's ECO margin of 15 ps covers it, and the cause in the view is not found.
+- The worst data slew at the top is 311.7 ps against 320 ps.
 
 The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
 
-Figures come from signoff 4 at commit 1739717 (runs/2026-12-21-signoff-4.rst) unless the last column names another
+Figures come from signoff 5 at commit 8312f2a (runs/2026-12-21-signoff-5.rst) unless the last column names another
 run. Timing rests on typical-only SRAM views, derated by 10%, so it is an estimate. The top is timed with the bank's
 Liberty views; the flat timing across both levels is the project's own script.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
-| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 4, 1739717 |
-| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 4, 1739717 |
-| MBIST through the TAP | 25,000 cycles | 21,910 in the bench on the RTL; passes on each level's final netlist from four starts (sign-off's gate-level run, no cycle count); 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 4 bench, gatesim and `make mbist-joined`, 1739717; runs/2026-12-21-joined-netlists.rst |
-| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 4, 1739717 |
-| RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 4, 1739717 |
-| cells as placed, all levels | about 105,000 | 111,489 (bank 20,557 four times, top 29,261), 6.2% over | `make check-design` by hand on signoff 4's results, 1739717 |
-| macros | 22 | 22 | `make check-design`, signoff 4, 1739717 |
-| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff 4, 1739717 |
-| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +57.4 / +7.6 ps (hold +30.3 ps at SS) | signoff 4, 1739717 |
-| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +15.4 / +2.85 ps (hold +8.26 ps at SS) | signoff 4, 1739717 |
-| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10.3 / 30.7 ps | signoff 4, 1739717 |
-| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 37.0 / 36.6 ps | signoff 4, 1739717 |
-| data slew at SS, `rmp_bank` / `linosa_rmp` | 320 ps | 273.4 / 308.4 ps, no pin over | signoff 4, 1739717 |
-| flat timing across both levels, setup / hold, every mode | 0 ps | **-4.71 ps** / +9.99 ps (open, see above); bank output to the top +8.3 ps | `make check-flat-timing` in signoff 4, 1739717 |
-| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed | signoff 4, 1739717 |
-| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows | bank placement in the top of signoff 4, 1739717 |
-| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.6% in all | `make check-design` by hand on signoff 4's results, 1739717 |
-| static IR drop, bank / top | 0.4% / 2.0% | 0.220% VDD, 0.190% VSS / 1.865% VDD, 1.813% VSS; both levels together 2.09%, 2.61% at 1.25 times the workload power, against 3% | signoff 4, 1739717 |
-| workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff 4, 1739717 |
-| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 4, 1739717 |
-| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; DRC clean on the windows that the sign-off deck ran (36 of 156 in the bank, 168 of 837 at the top; markers of the 11 and 17 rules that stock cells break too are not judged); LVS clean, traced metal to pins (ASAP7 has no LVS deck) | signoff 4, 1739717 |
+| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 5, 8312f2a |
+| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 5, 8312f2a |
+| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 5, 8312f2a |
+| MBIST through the TAP | 25,000 cycles | 21,910 in the bench on the RTL; passes on each level's final netlist from four starts (sign-off's gate-level run, no cycle count); 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 5 bench, gatesim and `make mbist-joined`, 8312f2a; runs/2026-12-21-joined-netlists.rst |
+| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 5, 8312f2a |
+| RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 5, 8312f2a |
+| cells as placed, all levels | about 105,000 | 111,630 (bank 20,557 four times, top 29,402), 6.3% over | `make check-design` in signoff 5, 8312f2a |
+| macros | 22 | 22 | `make check-design` in signoff 5, 8312f2a |
+| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff 5, 8312f2a |
+| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +57.4 / +7.6 ps (hold +30.3 ps at SS) | signoff 5, 8312f2a |
+| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +15.33 / +3.26 ps (hold +6.48 ps at SS) | signoff 5, 8312f2a |
+| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10.3 / 43.4 ps | signoff 5, 8312f2a |
+| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 37.0 / 36.3 ps | signoff 5, 8312f2a |
+| data slew at SS, `rmp_bank` / `linosa_rmp` | 320 ps | 273.4 / 311.7 ps, no pin over | signoff 5, 8312f2a |
+| flat timing across both levels, setup / hold, every mode | 0 ps | +9.69 ps / +5.80 ps; across the partition boundary +11.67 ps setup, +60.26 ps hold | `make check-flat-timing` in signoff 5, 8312f2a |
+| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed | signoff 5, 8312f2a |
+| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows | bank placement in the top of signoff 5, 8312f2a |
+| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.5% in all | `make check-design` in signoff 5, 8312f2a |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.220% VDD, 0.190% VSS / 1.865% VDD, 1.813% VSS; both levels together 2.09%, 2.61% at 1.25 times the workload power, against 3% | signoff 5, 8312f2a |
+| workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff 5, 8312f2a |
+| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 5, 8312f2a |
+| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; DRC clean on the windows that the sign-off deck ran (36 of 156 in the bank, 168 of 837 at the top; markers of the 11 and 17 rules that stock cells break too are not judged); LVS clean, traced metal to pins (ASAP7 has no LVS deck) | signoff 5, 8312f2a |
 
 ## Test command
 
@@ -72,9 +78,9 @@ floorplan and scan-chain checks and `signoff run --early`, the bank's placed vie
 `make signoff` rebuilds both levels to GDS with their views (`make handoff`), runs `signoff run --record` on the
 bank beside the top's flow and then on the top, and then the project's own scripts (`make checks`, and the chain
 trace, shift, joined MBIST and four-state simulations beside the top's run). It runs outside CI. From a clean checkout
-it took 2 h 48 min here (signoff 4, runs/2026-12-21-signoff-4.rst): the bank to its views in 1 h 06 min (six
-threads, eight for routing), the top from synthesis to its views in 1 h 03 min (eight threads to placement, twelve
-after), the top's sign-off run 19 minutes and flat timing 8 minutes.
+it took 2 h 01 min here (signoff 5, runs/2026-12-21-signoff-5.rst): the bank to its views in 48 minutes (six
+threads, eight for routing), the top from synthesis to its views in 48 minutes (eight threads to placement, twelve
+after), the top's sign-off run 13 minutes and flat timing 6 minutes.
 
 Other targets:
 
