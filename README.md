@@ -22,14 +22,15 @@ registers (the bank's view step writes their mean clock arrival), and in the top
 Thin margins and known weaknesses, from that run:
 
 - The top's port-register skew at SS is 43.4 ps against a bar of 50 ps (30.7 ps in release 1.0): the bands end the
-  balance up to 19 ps apart.
+  balance up to 19 ps apart on placement parasitics.
 - After routing the top's registers still sit 24 ps ahead of the banks' (41 ps in release 1.0; mean clock arrival
   at SS in the flat design, 384.7 against 408.8 ps): the clock tree step balances on placement parasitics, and
   routing makes the top's long clock wires faster than estimated. Flat timing counts port budgets from the mean over
   both levels (403.2 ps), 18.3 ps after the top's own (384.9 ps), so the top's input budgets lose that much of their
   margin in the flat run.
 - A path from a bank's output timed 6.7 ps worse in the flat run than against the bank's timing view in the trial
-  run; the top's ECO margin of 15 ps covers it, and the cause in the view is not found.
+  run (runs/2026-12-21-balance-trial.rst); the top's ECO margin of 15 ps covers it, and the cause in the view is not
+  found.
 - The worst data slew at the top is 311.7 ps against 320 ps.
 
 The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
