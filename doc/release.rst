@@ -2,8 +2,8 @@ Linosa-RMP release 1.1
 ======================
 
 Release 1.1 is the design as built by ``make signoff`` from a clean checkout of commit 8312f2a, in the run recorded
-in runs/2026-12-21-signoff-5.rst (signoff 5). The annotated tag ``v1.1`` stands on the commit that adds that run's
-records; that commit and the ones between change no input of the flow or of a sign-off run, only records and
+in runs/2026-12-21-signoff-5.rst (signoff 5). The annotated tag ``v1.1`` stands on the last of the commits that add
+that run's records; the commits after 8312f2a change no input of the flow or of a sign-off run, only records and
 documents. Every figure of the README's table of targets names its run and commit.
 
 Verdicts
