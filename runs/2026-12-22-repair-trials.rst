@@ -219,6 +219,11 @@ Tried and rejected
   is faster, and a smaller input lightens the parent, so the leaves moved earlier, not later. The script was removed.
 - Sink clusters of 30 and 40 in the bank (CTS_CLUSTER_SIZE 30 and 40, diameters 60 and 80 um): the tree kept three
   levels above and below the clock gates, and hold buffers rose to 388 and 362 (243 with the stock settings).
+- One buffer ahead of each early leaf of a band, its strength chosen for the leaf's lead, tried on all early leaves
+  at once (a trial of the clock tree step on the placement of the trial run of release 1.2): all 104 early leaves of
+  the east band took one, and the band's leaves ended 393.1 to 419.3 ps where the latest had been at 401.7 ps. An
+  inserted buffer lightens its parent, which moves every sibling, so the delays read with all leaves at one strength
+  did not hold once the strengths were mixed. The step was removed.
 - A list of six buffer strengths for the tree builder (``-buf_list`` BUFx4f to BUFx24): it still characterized
   and built with BUFx24 alone, and both levels' trees and hold repair came out as without the list.
 - Slew and load margins lowered: against the extraction of signoff 5, the placement estimate read the slew of the

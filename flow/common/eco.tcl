@@ -77,6 +77,28 @@ foreach net [$block getNets] {
   }
 }
 
+# The top's clock groups are trimmed against the extraction before the repairs (flow/top/clock_trim.tcl), so that
+# these see the clock as it will be. The sized buffers count as changed cells against the record above. The bank's
+# registers' clock arrival comes from its view step.
+if {[info exists ::env(ECO_CLOCK_TRIM)]} {
+  source $::env(ECO_CLOCK_TRIM)
+  set insertion ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match *rmp_bank_slow.lib $lib]} {
+      set insertion [file join [file dirname $lib] rmp_bank_slow_insertion.txt]
+    }
+  }
+  if {$insertion eq "" || ![file readable $insertion]} {
+    utl::error FLW 181 "no bank register clock arrival beside the bank's slow view"
+  }
+  set text [read [set file [open $insertion]]]
+  close $file
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> bank_mean] || ![regexp -line {^registers ([0-9]+)$} $text -> bank_count]} {
+    utl::error FLW 182 "no register count or mean clock arrival in $insertion"
+  }
+  clock_trim::run $block $bank_mean $bank_count $report
+}
+
 # the filler masters of the routed level, for the refill
 set filler_masters {}
 foreach inst [$block getInsts] {

@@ -62,9 +62,12 @@ export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS ?= 1
 
 # repair margins, in ps like the rest of the kit's timing
-# Setup is repaired 15 ps past zero: the snoop ingress to tracker queue paths were repaired to zero against
-# global-route wires and then missed by 50 ps at sign-off (top route 1)
-export SETUP_SLACK_MARGIN = 15
+# Setup is repaired 25 ps past zero. The snoop ingress to tracker queue paths were repaired to zero against
+# global-route wires and then missed by 50 ps at sign-off (top route 1). In the trial run of release 1.2 they were
+# repaired to +14.2 ps against global-route wires at a margin of 15 ps, read -14.9 ps against the routed top's
+# extraction (u_snp_ingress/head_data[5] to u_tracker/queue_match[30]), and the ECO stage brought them back to
+# +6.4 ps only (release 1.1: +15.33 ps at sign-off).
+export SETUP_SLACK_MARGIN = 25
 # Hold keeps 8 ps. Against the extraction of signoff 5, the placement estimate read hold slack high by at most
 # 5.6 ps at 99% of the scan inputs, 8.1 ps at 99% of the other register inputs and 9.6 ps at 99% of the register files'
 # inputs. On the long nets into the banks it read up to 36 ps high (17.7 ps at the median of the MBIST inputs, 19.6 ps
