@@ -101,9 +101,15 @@ extraction, relative to the bank registers' mean clock arrival (the bank pin's m
 
 The earliest of them leave ``u_req_ingress/head_data`` flops clocked 48 ps ahead of the bank registers' mean (early
 arrival), with about 28 ps of clock-to-output and 41 ps through the router's fanout to four banks. The bank's
-minimum input delay is now 10 ps on every input but ``scan_in``, which keeps 11 ps for a new layout, and half a
-period less 100 ps on ``scan_in`` (flow/constraints/rmp_bank_*.sdc; specification, Timing budgets). The top's
-sign-off checks each bank pin against the bank's view, and the flat timing checks the whole path.
+minimum input delay was set to 10 ps on every input but ``scan_in``, which keeps 11 ps for a new layout, and to half
+a period less 100 ps on ``scan_in``, for the trial run of release 1.2. At the clock tree of signoff 5's placement that
+took the boundary's hold buffers from 336 to 221 (none on ``scan_in``, which had 17). The trial run's sign-off of the
+bank then failed two checks, and the budgets went back to 0 ps:
+
+- ``sdc``: the configuration's port budget (signoff/rmp_bank.toml, ``input_ns = [0.0, 0.6]``) holds the SDC's minimum
+  input delay to at most 0 ps. A budget above 0 changes the specification's port entry, and that was not done here.
+- ``electrical`` (``port_buffers``): ``scan_in[0]`` to ``scan_in[3]`` met a flop with no buffer between. Their hold
+  buffers had been their only buffer; the chain stitch adds a port buffer at ``scan_out`` but none at ``scan_in``.
 
 Clock estimate at the top
 -------------------------

@@ -36,6 +36,17 @@ proc eco_extract {database spef} {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
+  eco_read_constraints
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick from the
+# arrivals as they stand when they are read, so they are read again whenever the parasitics or the clock change. Read
+# only before the extraction, as until release 1.1, they took a register whose arrival at FF lay 8 ps from the one
+# that sign-off takes: the trial run of release 1.2 repaired the top's hold to +5.0 ps here and then missed it by
+# 2.97 ps at sign-off, on ntc_data[1].
+proc eco_read_constraints {} {
+  sta::worst_slack_cmd max
+  read_sdc $::env(ECO_SDC)
 }
 
 proc eco_figures {path stage} {
@@ -97,6 +108,7 @@ if {[info exists ::env(ECO_CLOCK_TRIM)]} {
     utl::error FLW 182 "no register count or mean clock arrival in $insertion"
   }
   clock_trim::run $block $bank_mean $bank_count $report
+  eco_read_constraints
 }
 
 # the filler masters of the routed level, for the refill

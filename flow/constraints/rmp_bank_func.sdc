@@ -33,8 +33,6 @@ if {![info exists ::env(FLOW_ALL_MODES)]} {
 
 # ports
 set data_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_* scan_in*}]
-set scan_inputs [get_ports scan_in*]
-set other_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_*}]
 set lookup_results [get_ports {lkp_result_valid lkp_hit lkp_cached}]
 set other_outputs [get_ports {ntc_credit* init_done bist_fail* scan_out*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -46,15 +44,7 @@ set_load 10 [all_outputs]
 # takes 750 ps at the top, and the other outputs get 600 ps.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 $data_inputs
-# Minimum input delays, from the earliest change that the top can make at each pin (specification, Timing budgets).
-# scan_in comes from a lockup latch of the top's chain, open while clk is low, so it changes no earlier than the
-# falling edge; the budget keeps 100 ps of that half period for a top register clocked ahead of the bank's. The other
-# inputs leave top registers (the ingress register through the router, the MBIST controller, the reset registers)
-# and fan out to the four banks. In signoff 5 at FF the earliest of them reached a bank pin 21.4 ps after the bank
-# registers' mean clock arrival: launched 48 ps ahead of it, with about 28 ps of clock-to-output and 41 ps through the
-# fanout. The budget takes 10 ps and leaves 11 ps for a new layout; the flat timing checks it.
-set_input_delay {*}$outside -min 10 $other_inputs
-set_input_delay {*}$outside -min [expr {$clk_period / 2 - 100}] $scan_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 750 $lookup_results
 set_output_delay {*}$outside -min 0 $lookup_results
 set_output_delay {*}$outside -max 600 $other_outputs

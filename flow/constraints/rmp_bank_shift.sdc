@@ -27,18 +27,8 @@ set_load 10 [all_outputs]
 # every port, scan pins included, is held to 30% of the shift clock
 set port_budget [expr {0.3 * $clk_period}]
 set shift_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_* scan_in*}]
-set scan_inputs [get_ports scan_in*]
-set other_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_*}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $port_budget $shift_inputs
-# Minimum input delays, from the earliest change that the top can make at each pin (specification, Timing budgets).
-# scan_in comes from a lockup latch of the top's chain, open while clk is low, so it changes no earlier than the
-# falling edge; the budget keeps 100 ps of that half period for a top register clocked ahead of the bank's. The other
-# inputs leave top registers (the ingress register through the router, the MBIST controller, the reset registers)
-# and fan out to the four banks. In signoff 5 at FF the earliest of them reached a bank pin 21.4 ps after the bank
-# registers' mean clock arrival: launched 48 ps ahead of it, with about 28 ps of clock-to-output and 41 ps through the
-# fanout. The budget takes 10 ps and leaves 11 ps for a new layout; the flat timing checks it.
-set_input_delay {*}$outside -min 10 $other_inputs
-set_input_delay {*}$outside -min [expr {$clk_period / 2 - 100}] $scan_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
