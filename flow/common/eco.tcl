@@ -41,9 +41,9 @@ proc eco_extract {database spef} {
 
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick from the
 # arrivals as they stand when they are read, so they are read again whenever the parasitics or the clock change. Read
-# only before the extraction, as until release 1.1, they took a register whose arrival at FF lay 8 ps from the one
-# that sign-off takes: the trial run of release 1.2 repaired the top's hold to +5.0 ps here and then missed it by
-# 2.97 ps at sign-off, on ntc_data[1].
+# only before the extraction, as until release 1.1, they made the trial run of release 1.2 repair the top's hold to
+# +5.0 ps here, where sign-off then read -2.97 ps on ntc_data[1]; read again on the same database and extraction, they
+# give -1.44 ps there.
 proc eco_read_constraints {} {
   sta::worst_slack_cmd max
   read_sdc $::env(ECO_SDC)
