@@ -411,11 +411,19 @@ leaves the ingress register, decodes the bank and crosses the channel, so the pa
 registers each input at once. Its lookup result feeds the tracker's cycle-4 decision at the top, so the partition
 drives it from a register with 750 ps outside. Its other outputs are registered with 600 ps outside.
 
-Every minimum input and output delay is 0 ps, at both levels, which the sign-off configuration's port entries
-require. The top's earliest change at a bank input lies well after that: in signoff 5 at FF, 21.4 ps after the bank
-registers' mean clock arrival at the earliest (``ntc_tag``, from ``u_req_ingress/head_data``), and ``scan_in``, behind
-the top's lockup latches, half a period later. A budget derived from that was tried and is not in the design
-(runs/2026-12-22-repair-trials.rst, section Bank boundary).
+The partition's minimum input delays come from the earliest change that the top can make at each pin, counted, as
+every port budget, from the reference register nearest the bank registers' mean clock arrival. Every input but
+``scan_in`` leaves a top register (the ingress register through the router, the MBIST controller, the reset
+registers) and fans out to the four banks. Its earliest change is the launching register's clock arrival, less how
+far that runs ahead of the bank's registers, plus its clock-to-output (26.8 ps for SDFHx1 at FF at the lightest load,
+5% less with the early derate) and the wire and buffers to the bank pin. In signoff 5 at FF the earliest, from
+``u_req_ingress/head_data`` to ``ntc_tag``, reached a bank pin 21.4 ps after the bank registers' mean: launched
+48 ps ahead of it, with about 28 ps of clock-to-output and 41 ps through the fanout
+(runs/2026-12-22-repair-trials.rst). The minimum is 10 ps, which leaves 11 ps for a new layout, and the sign-off
+configuration's port entry allows it (``input_ns = [0.01, 0.6]``, and 0.1% of the shift clock). ``scan_in`` keeps
+0 ps, although the top's lockup latches change it only after the falling edge: its hold buffers are also its port
+buffer. The top's sign-off times each bank pin against the bank's view and the flat timing times the whole path, so
+both check these budgets. The top's own ports keep a minimum of 0 ps: their drivers are outside the design.
 
 In B1 the SRAM read takes about 240 ps at SS with the 10% derate, which leaves about 700 ps for the four-way tag
 compare, the bit select, the forwarding correction and the result register. The 16-entry region compare and the 64:1

@@ -104,12 +104,16 @@ arrival), with about 28 ps of clock-to-output and 41 ps through the router's fan
 minimum input delay was set to 10 ps on every input but ``scan_in``, which keeps 11 ps for a new layout, and to half
 a period less 100 ps on ``scan_in``, for the trial run of release 1.2. At the clock tree of signoff 5's placement that
 took the boundary's hold buffers from 336 to 221 (none on ``scan_in``, which had 17). The trial run's sign-off of the
-bank then failed two checks, and the budgets went back to 0 ps:
+bank then failed two checks:
 
 - ``sdc``: the configuration's port budget (signoff/rmp_bank.toml, ``input_ns = [0.0, 0.6]``) holds the SDC's minimum
   input delay to at most 0 ps. A budget above 0 changes the specification's port entry, and that was not done here.
 - ``electrical`` (``port_buffers``): ``scan_in[0]`` to ``scan_in[3]`` met a flop with no buffer between. Their hold
   buffers had been their only buffer; the chain stitch adds a port buffer at ``scan_out`` but none at ``scan_in``.
+
+The release keeps the 10-ps minimum on every input but ``scan_in``, with the port entry of the sign-off configuration
+raised to match (``input_ns = [0.01, 0.6]`` in the functional and MBIST modes, ``input_pct = [0.1, 30]`` in shift),
+and ``scan_in`` keeps 0 ps and its hold buffers.
 
 Clock estimate at the top
 -------------------------
