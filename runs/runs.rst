@@ -219,6 +219,36 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-21-signoff-5.rst
+   * - repair-trials (both)
+     - ``rmp_bank``, ``linosa_rmp``
+     - clock tree step on signoff 5's placement, hold margins, bank budgets and the top's clock estimate; no route
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - as signoff 5
+     - 2026-12-22-repair-trials.rst
+   * - repair-trial-run (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO, whole sign-off (FAIL: sdc on the minimum input budget, electrical on scan_in)
+     - +68.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-22-repair-trial-run.rst
+   * - repair-trial-run (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout, ECO, sign-off stopped in DRC after slack failed (hold -2.97 ps at FF)
+     - +6.4
+     - 0
+     - -3.0
+     - 0
+     - not run
+     - 306.5 x 265.1
+     - 2026-12-22-repair-trial-run.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
 databases of signoff 5) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
