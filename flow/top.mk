@@ -55,13 +55,12 @@ top-final: top-route
 # again, then the final report, netlist, extraction and GDS of the ECO database.
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/top/clock_trim.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	$(TOP_FLOW_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_ROOT)/flow/constraints/linosa_rmp_func.sdc \
 	  ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
-	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 \
-	  ECO_CLOCK_TRIM=$(TOP_ROOT)/flow/top/clock_trim.tcl
+	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	cat $(TOP_ECO_REPORTS)/eco.rpt

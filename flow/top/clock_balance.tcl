@@ -148,28 +148,19 @@ proc clock_add_delay {block driver} {
   $buffer setPlacementStatus PLACED
 }
 
-# The group that is latest at first is the anchor, and its arrival, read again in every round, is the target: the
-# delay buffers take the band taps' large inputs off the trunk, and in a trial on signoff 5's placement that moved
-# the anchor, the east band, 7.6 ps earlier than the target read at first. A round adds to each early group as
-# many whole buffers as its lead holds, at the delay that one buffer added there last time, or at 19 ps (a BUFx2
-# stage at SS) in the first round, so that no group passes the target; the fine step below takes the rest.
+# The group that is latest at first sets the target. A round adds to each early group the number of buffers
+# nearest to its lead at the delay that one buffer added there last time, or at 19 ps (a BUFx2 stage at SS) in the
+# first round, so that each group ends within half a buffer of the target.
 set steps [dict create]
 set added_last [dict create]
 set arrival_last [dict create]
-set anchor ""
+set target ""
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set arrivals [clock_arrivals $block $bank_insertion]
-  if {$anchor eq ""} {
+  if {$target eq ""} {
     set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    dict for {group arrival} $arrivals {
-      if {$arrival == $target} {
-        set anchor $group
-      }
-    }
-    utl::info FLW 157 "clock anchor: $anchor at [format %.1f $target] ps"
   }
-  set target [dict get $arrivals $anchor]
   set added 0
   dict for {group arrival} $arrivals {
     if {[dict exists $added_last $group] && [dict get $added_last $group] > 0} {
@@ -180,7 +171,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 19.0}]
     set deficit [expr {$target - $arrival}]
-    set count [expr {max(0, int(floor($deficit / $step)))}]
+    set count [expr {max(0, int(round($deficit / $step)))}]
     utl::info FLW 148 "clock round $round: $group at [format %.1f $arrival] ps, [format %.1f $deficit] ps early,\
       [format %.1f $step] ps a buffer, $count added"
     for {set i 0} {$i < $count} {incr i} {
@@ -194,68 +185,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-
-# The rounds leave each group less than a BUFx2 stage ahead of the target (rounded to the nearest stage, as in
-# release 1.1, the bands ended up to 19 ps apart in signoff 5). A group still more than 3 ps early then gets one more buffer, whose master is chosen among buffers of
-# different strength for the delay nearest to the rest of its lead; it is taken off again if none comes nearer than
-# the group already is. A buffer ahead of the group's driver moves every register behind it alike, so the change is
-# read at the driver's output.
-proc clock_remove_delay {block buffer} {
-  set feed [[$buffer findITerm A] getNet]
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-proc clock_pin_arrival {inst pin} {
-  return [clock_mean_arrival [get_pins "[$inst getName]/$pin"]]
-}
-set fine_masters {}
-foreach name {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f BUFx24} {
-  lappend fine_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
-}
-estimate_parasitics -placement
-set arrivals [clock_arrivals $block $bank_insertion]
-set target [dict get $arrivals $anchor]
-set fine [dict create]
-dict for {group arrival} $arrivals {
-  set lead [expr {$target - $arrival}]
-  if {$lead > 3.0} {
-    set driver [clock_driver $block $group]
-    dict set fine $group [list $lead [clock_pin_arrival $driver Y]]
-    clock_add_delay $block $driver
-    dict set fine $group [concat [dict get $fine $group] [list [$block findInst "clk_delay_[expr {$::clock_delay_count - 1}]"]]]
-  }
-}
-estimate_parasitics -placement
-dict for {group entry} $fine {
-  lassign $entry lead before buffer
-  set driver [clock_driver $block $group]
-  set best ""
-  set best_error $lead
-  foreach master $fine_masters {
-    $buffer swapMaster $master
-    sta::worst_slack_cmd max
-    set error [expr {abs($lead - ([clock_pin_arrival $driver Y] - $before))}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    clock_remove_delay $block $buffer
-    utl::info FLW 156 "clock fine step: $group [format %.1f $lead] ps early, no buffer nearer"
-  } else {
-    $buffer swapMaster $best
-    utl::info FLW 156 "clock fine step: $group [format %.1f $lead] ps early, [$best getName] leaves [format %.1f $best_error] ps"
-  }
-}
-utl::info FLW 149 "clock delay buffers: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_delay_*]]"
+utl::info FLW 149 "clock delay buffers: $::clock_delay_count"
 estimate_parasitics -placement
 dict for {group arrival} [clock_arrivals $block $bank_insertion] {
   set spread [expr {[dict exists $::clock_spread $group] ? \

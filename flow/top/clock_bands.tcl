@@ -10,13 +10,6 @@
 
 source [file join [file dirname [info script]] ../common/pre_cts.tcl]
 
-# The top's clock wires are estimated with M5's resistance from the platform's RC file and the platform's
-# correlated clock capacitance (0.1445 fF/um), in place of the M5 layer's RC that the bank uses. Estimated with the
-# M5 layer, signoff 5's routed top put its bands 6 to 32 ps later than its extraction (the east band 29 ps, the bank
-# pins 8 to 14 ps), so the balance left the top's registers 24 ps ahead of the banks' once routed. With these values
-# the same layout's bands came within 12 ps of the extraction, most within 5 ps, and the bank pins within 8 ps.
-set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.44549E-01
-
 namespace eval clock_bands {
   variable block [ord::get_db_block]
   variable buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
