@@ -316,7 +316,12 @@ the bank's view step writes beside each view (``rmp_bank_<corner>_insertion.txt`
 midway between early and late, as the port budgets count it, and each early group gets a chain of buffers ahead of
 its tap. The view's clock tree paths are not used: their minimum is the bank's SRAM clock pins, a stage ahead of
 the registers. The SDC is read again at both levels once the tree is built, so that
-the port budgets count from the mean clock arrival at the registers.
+the port budgets count from the mean clock arrival at the registers. The tree step balances on placement parasitics,
+and routing makes the top's long clock wires faster than estimated, so the top's ECO stage trims the groups again on
+the routed top's extraction: it sizes the buffers that each band or bank row has to itself, its tap or row buffer and
+its delay buffers, toward the mean clock arrival over the registers of both levels, and reads the constraints again
+after the trim and after each extraction. On signoff 5's routed top the trim took the registers' latency spread at SS
+from 121.6 to 96.4 ps (runs/2026-12-22-repair-trials.rst).
 
 Scan chains are stitched after global placement. Each bank has four chains of 915 flops, ordered by place with the
 flops of each clock gate kept together. The top has 16 chains, each through a top segment of 275 or 276 flops, a
@@ -406,6 +411,20 @@ The partition's ports are budgeted from the top's paths. Its inputs come from th
 leaves the ingress register, decodes the bank and crosses the channel, so the partition allows 600 ps outside and
 registers each input at once. Its lookup result feeds the tracker's cycle-4 decision at the top, so the partition
 drives it from a register with 750 ps outside. Its other outputs are registered with 600 ps outside.
+
+The partition's minimum input delays come from the earliest change that the top can make at each pin, counted, as
+every port budget, from the reference register nearest the bank registers' mean clock arrival. Every input but
+``scan_in`` leaves a top register (the ingress register through the router, the MBIST controller, the reset
+registers) and fans out to the four banks. Its earliest change is the launching register's clock arrival, less how
+far that runs ahead of the bank's registers, plus its clock-to-output (26.8 ps for SDFHx1 at FF at the lightest load,
+5% less with the early derate) and the wire and buffers to the bank pin. In signoff 5 at FF the earliest, from
+``u_req_ingress/head_data`` to ``ntc_tag``, reached a bank pin 21.4 ps after the bank registers' mean: launched
+48 ps ahead of it, with about 28 ps of clock-to-output and 41 ps through the fanout
+(runs/2026-12-22-repair-trials.rst). The minimum is 10 ps, which leaves 11 ps for a new layout, and the sign-off
+configuration's port entry allows it (``input_ns = [0.01, 0.6]``, and 0.1% of the shift clock). ``scan_in`` keeps
+0 ps, although the top's lockup latches change it only after the falling edge: its hold buffers are also its port
+buffer. The top's sign-off times each bank pin against the bank's view and the flat timing times the whole path, so
+both check these budgets. The top's own ports keep a minimum of 0 ps: their drivers are outside the design.
 
 In B1 the SRAM read takes about 240 ps at SS with the 10% derate, which leaves about 700 ps for the four-way tag
 compare, the bit select, the forwarding correction and the result register. The 16-entry region compare and the 64:1

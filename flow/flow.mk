@@ -69,13 +69,16 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 
 # The closure ECO on the routed bank, as a flow variant of its own: repair against the bank's extraction, the changed
 # nets routed again, then the flow's final report, netlist, parasitics and GDS from the ECO database.
+# Hold is repaired to 8 ps and slew to 14% under the 320-ps limit, so that the bank's figures stay within 2 ps of
+# release 1.1's (+7.6 ps hold at FF, 273.4 ps data slew at SS): with the placement's hold margin at 6 ps, the ECO
+# stage of signoff 6 repaired hold to 5 ps and sign-off read +4.1 ps, and its worst data slew came out at 289.1 ps.
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.gds $(BANK_ROOT)/flow/common/eco.tcl
 	mkdir -p $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco NUM_CORES=8 \
 	  ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_SDC=$(BANK_ROOT)/flow/constraints/rmp_bank_func.sdc \
 	  ECO_RESULTS=$(BANK_ECO_RESULTS) ECO_REPORTS=$(BANK_ECO_REPORTS) \
-	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=0
+	  ECO_SLEW_MARGIN=14 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=0
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/5_route.sdc
 	cp $(BANK_RESULTS)/scan_chains.txt $(BANK_ECO_RESULTS)/scan_chains.txt
 	cat $(BANK_ECO_REPORTS)/eco.rpt

@@ -52,15 +52,17 @@ top-final: top-route
 	$(TOP_FLOW_ROUTE) finish
 
 # The closure ECO on the routed top, as the bank's: repair against the top's extraction, the changed nets routed
-# again, then the final report, netlist, extraction and GDS of the ECO database.
+# again, then the final report, netlist, extraction and GDS of the ECO database. Slew is repaired to 5% under the
+# limit: the ECO stage of signoff 6 left 3 pins over it once its new wires were routed.
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/top/clock_trim.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	$(TOP_FLOW_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_ROOT)/flow/constraints/linosa_rmp_func.sdc \
 	  ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
-	  ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15
+	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 \
+	  ECO_CLOCK_TRIM=$(TOP_ROOT)/flow/top/clock_trim.tcl
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	cat $(TOP_ECO_REPORTS)/eco.rpt

@@ -11,10 +11,13 @@ gds = "build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.gds"
 
 # port budgets of the partition: inputs come from the top's router logic, outputs feed the
 # top's cycle-4 tracker decision, so the lookup result leaves the most time outside
+# An input's minimum delay may be up to 10 ps: every input but scan_in leaves a top register and fans out to the four
+# banks, and its earliest change comes 21.4 ps after the bank registers' mean clock arrival at the least (signoff 5 at
+# FF; specification, Timing budgets). scan_in keeps 0 ps in the SDC.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.6]
+input_ns = [0.01, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
@@ -31,7 +34,7 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 30]
+input_pct = [0.1, 30]
 output_pct = [0, 30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10

@@ -62,11 +62,15 @@ export SCAN_CHAINS = 4
 
 # Repair margins, in ps like the rest of the kit's timing, and in percent for slew and capacitance. Against the
 # extraction of the first routed bank, the global-route estimate read hold slack up to 6.3 ps high at 1% of the
-# endpoints and load slew up to 1.31 times low at 1% of the pins (one fanout-70 net at 1.24 times). Hold keeps 12 ps,
-# the 6 ps spread and about 5 ps that a bank loses in flat timing at the top, and the ECO stage repairs what remains
-# on the extracted parasitics.
+# endpoints and load slew up to 1.31 times low at 1% of the pins (one fanout-70 net at 1.24 times). Against the
+# extraction of signoff 5, the placement estimate read hold slack high by at most 4.3 ps at 99% of the scan inputs and
+# 4.1 ps at 99% of the other register and SRAM inputs (12.6 ps at most, on SRAM addresses). Hold keeps 6 ps, the
+# spread of the estimates at 1% of the endpoints. The rest, and the about 5 ps that a bank loses in flat timing at
+# the top, is repaired by the ECO stage against the extraction, to its own 5-ps margin. At 12 ps, as in release 1.1,
+# nearly every input of the bank took a hold buffer more than the extraction needed (622 hold buffers, signoff 5;
+# 358 in place of 574 at the clock tree of signoff 5's placement with 6 ps).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 6
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 

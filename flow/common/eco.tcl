@@ -36,6 +36,17 @@ proc eco_extract {database spef} {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
+  eco_read_constraints
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick from the
+# arrivals as they stand when they are read, so they are read again whenever the parasitics or the clock change. Read
+# only before the extraction, as until release 1.1, they made the trial run of release 1.2 repair the top's hold to
+# +5.0 ps here, where sign-off then read -2.97 ps on ntc_data[1]; read again on the same database and extraction, they
+# give -1.44 ps there.
+proc eco_read_constraints {} {
+  sta::worst_slack_cmd max
+  read_sdc $::env(ECO_SDC)
 }
 
 proc eco_figures {path stage} {
@@ -77,6 +88,29 @@ foreach net [$block getNets] {
   }
 }
 
+# The top's clock groups are trimmed against the extraction before the repairs (flow/top/clock_trim.tcl), so that
+# these see the clock as it will be. The sized buffers count as changed cells against the record above. The bank's
+# registers' clock arrival comes from its view step.
+if {[info exists ::env(ECO_CLOCK_TRIM)]} {
+  source $::env(ECO_CLOCK_TRIM)
+  set insertion ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match *rmp_bank_slow.lib $lib]} {
+      set insertion [file join [file dirname $lib] rmp_bank_slow_insertion.txt]
+    }
+  }
+  if {$insertion eq "" || ![file readable $insertion]} {
+    utl::error FLW 181 "no bank register clock arrival beside the bank's slow view"
+  }
+  set text [read [set file [open $insertion]]]
+  close $file
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> bank_mean] || ![regexp -line {^registers ([0-9]+)$} $text -> bank_count]} {
+    utl::error FLW 182 "no register count or mean clock arrival in $insertion"
+  }
+  clock_trim::run $block $bank_mean $bank_count $report
+  eco_read_constraints
+}
+
 # the filler masters of the routed level, for the refill
 set filler_masters {}
 foreach inst [$block getInsts] {
@@ -88,7 +122,8 @@ remove_fillers
 global_route -start_incremental
 
 # The extraction here is the one that sign-off times (the first routed bank read 34 slew violations, +67.0 ps of
-# setup and +16.0 ps of hold, against 34, +67.0 and +16.9 at sign-off), so slew and load take no margin. Hold is
+# setup and +16.0 ps of hold, against 34, +67.0 and +16.9 at sign-off), so the slew and load margins (ECO_SLEW_MARGIN,
+# ECO_CAP_MARGIN) only keep the level's figures where its release wants them, and cover the new wires. Hold is
 # repaired to a few ps, as the bank loses about 5 ps of hold inside the top's flat timing.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
@@ -200,6 +235,10 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} mes
   puts $file "setup repair stopped: $message"
   close $file
 }
+
+# The hold and setup repairs add buffers and sizes whose new nets only the global route estimates, and in signoff 6
+# the top's ECO stage ended with 3 pins over the slew limit: slew and load are repaired once more after them.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # only new and resized cells move in legalization
 set changed {}

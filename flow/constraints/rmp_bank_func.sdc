@@ -33,6 +33,8 @@ if {![info exists ::env(FLOW_ALL_MODES)]} {
 
 # ports
 set data_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_* scan_in*}]
+set scan_inputs [get_ports scan_in*]
+set other_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_*}]
 set lookup_results [get_ports {lkp_result_valid lkp_hit lkp_cached}]
 set other_outputs [get_ports {ntc_credit* init_done bist_fail* scan_out*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -44,7 +46,14 @@ set_load 10 [all_outputs]
 # takes 750 ps at the top, and the other outputs get 600 ps.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Minimum input delays (specification, Timing budgets): every input but the scan inputs leaves a top register (the
+# ingress register through the router, the MBIST controller, the reset registers) and fans out to the four banks. In
+# signoff 5 at FF the earliest of them reached a bank pin 21.4 ps after the bank registers' mean clock arrival:
+# launched 48 ps ahead of it, with about 28 ps of clock-to-output and 41 ps through the fanout. The budget takes 10 ps
+# and leaves 11 ps for a new layout; the top's sign-off times each bank pin against the bank's view, and the flat
+# timing checks the whole path. scan_in keeps 0 ps: its hold buffers are also its port buffer.
+set_input_delay {*}$outside -min 10 $other_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 750 $lookup_results
 set_output_delay {*}$outside -min 0 $lookup_results
 set_output_delay {*}$outside -max 600 $other_outputs

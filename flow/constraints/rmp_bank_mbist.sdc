@@ -29,6 +29,8 @@ set_case_analysis 0 [get_pins -of_objects $bist_active_reg -filter "direction ==
 
 # ports
 set data_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_* scan_in*}]
+set scan_inputs [get_ports scan_in*]
+set other_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_*}]
 set lookup_results [get_ports {lkp_result_valid lkp_hit lkp_cached}]
 set other_outputs [get_ports {ntc_credit* init_done bist_fail* scan_out*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -37,7 +39,9 @@ set_load 10 [all_outputs]
 # budgets as in the functional mode
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# minimum input delays as in the functional mode
+set_input_delay {*}$outside -min 10 $other_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 750 $lookup_results
 set_output_delay {*}$outside -min 0 $lookup_results
 set_output_delay {*}$outside -max 600 $other_outputs

@@ -65,9 +65,13 @@ export SKIP_REPORT_METRICS ?= 1
 # Setup is repaired 15 ps past zero: the snoop ingress to tracker queue paths were repaired to zero against
 # global-route wires and then missed by 50 ps at sign-off (top route 1)
 export SETUP_SLACK_MARGIN = 15
-# Hold keeps 20 ps: against the extraction of the second top layout, the global-route estimate read hold slack up to
-# 17.7 ps high at 1% of the endpoints, on the long nets into the banks' test inputs
-export HOLD_SLACK_MARGIN = 20
+# Hold keeps 8 ps. Against the extraction of signoff 5, the placement estimate read hold slack high by at most
+# 5.6 ps at 99% of the scan inputs, 8.1 ps at 99% of the other register inputs and 9.6 ps at 99% of the register files'
+# inputs. On the long nets into the banks it read up to 36 ps high (17.7 ps at the median of the MBIST inputs, 19.6 ps
+# at 99% of the lookup and notice inputs); those are left to the ECO stage, which repairs hold against the extraction.
+# The 20 ps of release 1.1, set for those nets, gave nearly every scan hop a buffer: 2,888 endpoints and 2,831 hold
+# buffers at the clock tree of signoff 5's placement, against 380 and 473 with 8 ps.
+export HOLD_SLACK_MARGIN = 8
 # Slew and load are repaired with a margin: against estimated wires the repair met the limits, and the extracted
 # top then had 89 pins over the 320 ps slew limit, by up to 44% on the router's long nets (top route 1)
 export SLEW_MARGIN = 25
