@@ -2,9 +2,9 @@ Linosa-RMP release 1.1
 ======================
 
 Release 1.1 is the design as built by ``make signoff`` from a clean checkout of commit 8312f2a, in the run recorded
-in runs/2026-12-21-signoff-5.rst (signoff 5). The annotated tag ``v1.1`` stands on the last of the commits that add
-that run's records; the commits after 8312f2a change no input of the flow or of a sign-off run, only records and
-documents. Every figure of the README's table of targets names its run and commit.
+in runs/2026-12-21-signoff-5.rst (signoff 5). Its records were added by the commits up to 6632fd4, which change no
+input of the flow or of a sign-off run, only records and documents. The release is named by these commits; the
+repository holds no tag. Every figure of the README's table of targets names its run and commit.
 
 Verdicts
 --------
@@ -56,7 +56,8 @@ Weaknesses
   corners its minimum exceeds its maximum, so it is no measure of the top's insertion delay; chip integration takes
   the sign-off figure (Linosa-RMP integration, section Clock at the ports).
 
-Release 1.0 (tag ``v1.0``, signoff 4, runs/2026-12-21-signoff-4.rst) had both levels signed off and flat timing open.
+Release 1.0 (commit 1739717, signoff 4, runs/2026-12-21-signoff-4.rst) had both levels signed off and flat timing
+open.
 
 Contents
 --------

@@ -1,5 +1,5 @@
 Fourth whole sign-off, from a clean checkout: both levels SIGNOFF PASS
-=====================================================================
+======================================================================
 
 ``make signoff`` was run once in a fresh clone of the repository, with an empty build folder and an empty home
 directory, from commit 0433c4b at 17:02. A link to the specification's lock lay beside the clone, so both sign-off

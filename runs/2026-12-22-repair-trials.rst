@@ -71,8 +71,8 @@ estimate's error (positive: the estimate reads more slack than the extraction).
 The top's hold margin of 20 ps was set for the long nets into the banks, but applied to every endpoint. A scan hop
 has about 26 to 30 ps of clock-to-output at FF (SDFHx1, 26.8 ps at the lightest load and sharpest clock in the kit's
 FF table), against 8 ps of uncertainty, about 5 ps of hold time and the margin, so at 20 ps nearly every hop took a
-buffer whatever its skew. The margins are now the estimate's error at 99% of the ordinary endpoints: 8 ps at the top
-and 6 ps in the bank. The ECO stage repairs the rest against the extraction, where the error is nil, to its own
+buffer whatever its skew. Commit 48329fb set the margins to the estimate's error at 99% of the ordinary endpoints:
+8 ps at the top and 6 ps in the bank. The ECO stage repairs the rest against the extraction, where the error is nil, to its own
 5-ps margin, which also keeps the 4 to 6 ps that a bank loses inside the top's flat timing.
 
 Bank boundary
@@ -162,7 +162,10 @@ balance on it left the top's registers 24 ps ahead of the banks' once routed. Th
 (``global_route`` then ``estimate_parasitics -global_routing`` on the same database) read the same as the M5 layer
 estimate within 3 ps on every band (east 409.5 ps), so a balance after global routing would not have helped. With
 the correlated capacitance, the bands come within 12 ps of the extraction (most within 5 ps) and the bank pins
-within 8 ps. The top's clock wires are now estimated so (flow/top/clock_bands.tcl). In the bank the same change
+within 8 ps. Commit bc62c87 estimated the top's clock wires so for the balance (flow/top/clock_bands.tcl at that
+commit); the repairs after the tree still read the M5 layer's values, and signoff 6 failed on that mismatch, so the
+third attempt (commit fa6a016) went back to the M5 layer estimate (runs/2026-12-22-signoff-6.rst). In the bank the
+same change
 made the estimate of the gated branches 2 to 15 ps early where the register tree's had been 13 to 15 ps late, so the
 bank keeps the M5 layer estimate.
 

@@ -249,6 +249,26 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - not run
      - 306.5 x 265.1
      - 2026-12-22-repair-trial-run.rst
+   * - signoff-6 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO, whole sign-off (PASS); hold and data slew more than 2 ps worse than signoff 5
+     - +63.5
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-22-signoff-6.rst
+   * - signoff-6 (top)
+     - ``linosa_rmp``
+     - GDS from a clean checkout through the ECO stage, which ended with setup missed; views, sign-off and checks not read (build folder lost with the machine)
+     - -8.5 or -12.2
+     - not read
+     - +2.4
+     - 0
+     - not read
+     - 306.5 x 265.1
+     - 2026-12-22-signoff-6.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
 databases of signoff 5) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of

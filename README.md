@@ -13,7 +13,19 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 **Version 1.1** (doc/release.rst). Both levels are signed off and every project script passes: one `make signoff`
 from a clean checkout of commit 8312f2a gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp`, and flat timing,
 the design counts, the cells by class, the chain trace, the scan shift, the joined MBIST and the four-state
-simulation all passed (signoff 5, runs/2026-12-21-signoff-5.rst). signoff/pending holds no row.
+simulation all passed (signoff 5, runs/2026-12-21-signoff-5.rst). signoff/pending holds no row of the sign-off
+checks; its rows are the open targets of release 1.2.
+
+Release 1.2 is not out. Its job is to recover the cells that timing repair added (targets: at most 108,000 placed
+cells, 2,500 hold buffers of which 1,000 at the top, and registers' clock latency spread of 80 ps at the top and 50 ps
+in the bank), with no timing figure more than 2 ps worse than in release 1.1. The changes tried for it took the
+design to 107,259 cells and 1,663 hold buffers (475 at the top) in a trial run, but neither that run nor signoff 6
+passed sign-off at the top: in signoff 6 the top missed setup after its ECO stage. Main holds the third attempt
+(commit fa6a016): signoff 6's bank with its ECO stage repairing hold and slew to release 1.1's figures, and the top
+on release 1.1's clock tree with the lower hold margin and a clock trim in its ECO stage. Its sign-off run has no
+record yet, so it is not signed off; release 1.1 builds from commit 8312f2a. The trials, their figures and the causes
+found are in runs/2026-12-22-repair-trials.rst, runs/2026-12-22-repair-trial-run.rst and
+runs/2026-12-22-signoff-6.rst. signoff/pending lists each target of release 1.2 as open, with its best figure.
 
 Release 1.1 differs from 1.0 in the top's clock tree, which now balances the top's registers against the banks'
 registers (the bank's view step writes their mean clock arrival), and in the top's ECO stage, which repairs setup to
