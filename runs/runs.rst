@@ -269,6 +269,26 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - not read
      - 306.5 x 265.1
      - 2026-12-22-signoff-6.rst
+   * - signoff-7 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout, ECO with hold to 8 ps and slew to 14% under the limit, whole sign-off (PASS)
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-22-signoff-7.rst
+   * - signoff-7 (top)
+     - ``linosa_rmp``
+     - in detailed routing at hand-in; no figures after global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 306.5 x 265.1
+     - 2026-12-22-signoff-7.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
 databases of signoff 5) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of

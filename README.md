@@ -22,8 +22,9 @@ in the bank), with no timing figure more than 2 ps worse than in release 1.1. Th
 design to 107,259 cells and 1,663 hold buffers (475 at the top) in a trial run, but neither that run nor signoff 6
 passed sign-off at the top: in signoff 6 the top missed setup after its ECO stage. Main holds the third attempt
 (commit fa6a016): signoff 6's bank with its ECO stage repairing hold and slew to release 1.1's figures, and the top
-on release 1.1's clock tree with the lower hold margin and a clock trim in its ECO stage. Its sign-off run has no
-record yet, so it is not signed off; release 1.1 builds from commit 8312f2a. The trials, their figures and the causes
+on release 1.1's clock tree with the lower hold margin and a clock trim in its ECO stage. Its sign-off run, signoff 7,
+signed off the bank (setup +63.6 ps, hold +7.8 ps, 28.39 mW) but had not finished the top when the work was handed
+in, so the third attempt is not signed off; release 1.1 builds from commit 8312f2a (runs/2026-12-22-signoff-7.rst). The trials, their figures and the causes
 found are in runs/2026-12-22-repair-trials.rst, runs/2026-12-22-repair-trial-run.rst and
 runs/2026-12-22-signoff-6.rst. signoff/pending lists each target of release 1.2 as open, with its best figure.
 
