@@ -53,7 +53,12 @@ top-final: top-route
 
 # The closure ECO on the routed top, as the bank's: repair against the top's extraction, the changed nets routed
 # again, then the final report, netlist, extraction and GDS of the ECO database. Slew is repaired to 5% under the
-# limit: the ECO stage of signoff 6 left 3 pins over it once its new wires were routed.
+# limit: the ECO stage of signoff 6 left 3 pins over it once its new wires were routed. Setup is repaired once more
+# with the clk budgets counted from the mean clock arrival of both levels, as the flat timing counts them
+# (flow/common/eco.tcl). ECO_FLAT_OFFSET is the gap between the stage's estimate of that mean and the flat run's in
+# signoff 8: 399.9 ps flat against 395.0 estimated, as the banks' registers stood 6.2 to 6.7 ps later in the flat
+# design than the stage counts them from the bank's view step (the gap between the view and the netlist that the
+# README lists).
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/top/clock_trim.tcl
@@ -62,7 +67,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/com
 	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_ROOT)/flow/constraints/linosa_rmp_func.sdc \
 	  ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
 	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 \
-	  ECO_CLOCK_TRIM=$(TOP_ROOT)/flow/top/clock_trim.tcl
+	  ECO_CLOCK_TRIM=$(TOP_ROOT)/flow/top/clock_trim.tcl ECO_FLAT_OFFSET=5
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	cat $(TOP_ECO_REPORTS)/eco.rpt

@@ -236,6 +236,67 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} mes
   close $file
 }
 
+# The project's flat timing reads the top's input budgets from the register nearest the mean clock arrival of both
+# levels, where the top's own constraints take the mean of the top's registers alone. In signoff 8 the flat reference
+# stood later than the top's own, so an input path that this stage had repaired to +15 ps against the top's
+# constraints missed by 6.69 ps flat (rsp_ready into the response egress, whose band the clock trim had made 15 ps
+# earlier). With ECO_FLAT_OFFSET set, setup is repaired once more to the same margin with the clk budgets counted
+# from a top register at the mean of both levels, as the trim counts it (the banks at their clk pins plus their
+# registers' mean from the view step), plus ECO_FLAT_OFFSET, the measured gap between that estimate and the flat
+# run's mean. The level's own constraints are then read again; repair that makes a path faster costs no setup
+# against them.
+proc eco_at_arrival {clock target} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set best ""
+  set best_off 1e9
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name slow]} continue
+    set off [expr {abs([sta::time_sta_ui [dict get $rising $name slow]] - $target)}]
+    if {$off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 183 "no register of $clock with a rising arrival at the slow corner"
+  }
+  return [list -clock $name -reference_pin $best]
+}
+if {[info exists ::env(ECO_FLAT_OFFSET)]} {
+  if {![info exists ::env(ECO_CLOCK_TRIM)]} {
+    utl::error FLW 184 "ECO_FLAT_OFFSET needs the clock groups of ECO_CLOCK_TRIM"
+  }
+  set flat_mean [clock_trim::mean $block $bank_mean $bank_count]
+  set flat_target [expr {$flat_mean + $::env(ECO_FLAT_OFFSET)}]
+  set file [open $::env(ECO_SDC)]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\[at_mean_arrival clk\]} $text "\[eco_at_arrival clk $flat_target\]" text]
+  if {$count == 0} {
+    utl::error FLW 185 "no clk budget from at_mean_arrival in $::env(ECO_SDC)"
+  }
+  set flat_sdc $::env(ECO_REPORTS)/eco_flat_budgets.sdc
+  set file [open $flat_sdc w]
+  puts -nonewline $file $text
+  close $file
+  sta::worst_slack_cmd max
+  read_sdc $flat_sdc
+  set file [open $report a]
+  puts $file [format "flat budgets: mean of both levels %.1f ps at SS, clk budgets from a register at %.1f ps,\
+    worst setup %.1f ps before repair" $flat_mean $flat_target [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  close $file
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
+    set file [open $report a]
+    puts $file "flat budgets: setup repair stopped: $message"
+    close $file
+  }
+  set file [open $report a]
+  puts $file [format "flat budgets: worst setup %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  close $file
+  eco_read_constraints
+}
+
 # The hold and setup repairs add buffers and sizes whose new nets only the global route estimates, and in signoff 6
 # the top's ECO stage ended with 3 pins over the slew limit: slew and load are repaired once more after them.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

@@ -201,3 +201,19 @@ proc clock_trim::run {block bank_insertion bank_registers report} {
   }
   close $file
 }
+
+# The mean clock arrival over all registers of both levels at the slow corner, as the trim counts its target, for the
+# groups as they now stand.
+proc clock_trim::mean {block bank_insertion bank_registers} {
+  set groups [groups $block]
+  set arrivals [measure $groups $bank_insertion]
+  set sum 0.0
+  set count 0
+  dict for {name entry} $groups {
+    lassign $entry pins is_bank own
+    set weight [expr {$is_bank ? [llength $pins] * $bank_registers : [llength $pins]}]
+    set sum [expr {$sum + $weight * [dict get $arrivals $name]}]
+    incr count $weight
+  }
+  return [expr {$sum / $count}]
+}
