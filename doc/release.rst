@@ -1,13 +1,133 @@
-Linosa-RMP release 1.1
-======================
+Linosa-RMP releases
+===================
+
+Release 1.2
+-----------
+
+Release 1.2 is the design as built by ``make signoff`` from a clean checkout of commit 6c16b97, in the run recorded
+in runs/2026-12-22-signoff-9.rst (signoff 9). Its records were added by the commits after it, which change no input
+of the flow or of a sign-off run, only records and documents. The release is named by these commits; the repository
+holds no tag. It recovers most of the cells that timing repair added in release 1.1, with the RTL unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result in signoff 9
+     - open items
+   * - ``rmp_bank``
+     - ``SIGNOFF PASS rmp_bank``: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - none of the sign-off checks
+   * - ``linosa_rmp``
+     - ``SIGNOFF PASS linosa_rmp``: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     - none of the sign-off checks
+   * - project's own scripts (flat timing, cell and macro counts, cells by class, chain trace, shift, joined MBIST,
+       four-state)
+     - all passed inside ``make signoff``: flat timing setup +5.53 ps and hold +4.63 ps; 107,574 cells
+     - none
+
+Against release 1.1 and the targets of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - target
+   * - placed cells, all levels
+     - 111,630
+     - 107,574
+     - at most 108,000: met
+   * - hold buffers, all levels / top
+     - 5,974 / 3,486
+     - 1,937 / 605
+     - at most 2,500 / 1,000: met
+   * - registers' clock latency spread at SS, top / bank
+     - 121.6 / 62.4 ps
+     - 99.0 / 63.9 ps
+     - at most 80 / 50 ps: missed
+   * - setup at SS / hold at FF, bank
+     - +57.4 / +7.6 ps
+     - +63.6 / +7.8 ps
+     - within 2 ps: met
+   * - setup at SS / hold at FF, top
+     - +15.33 / +3.26 ps
+     - +13.64 / +4.10 ps
+     - within 2 ps: met
+   * - hold at SS, bank / top
+     - +30.3 / +6.48 ps
+     - +21.7 / +4.88 ps
+     - within 2 ps: bank missed, top met
+   * - flat timing setup / hold
+     - +9.69 / +5.80 ps
+     - +5.53 / +4.63 ps
+     - within 2 ps: setup missed, hold met
+   * - flat timing across the partition boundary, setup / hold
+     - +11.67 / +60.26 ps
+     - +5.53 / +45.14 ps
+     - within 2 ps: missed
+   * - port-register skew at SS, bank / top
+     - 10.3 / 43.4 ps
+     - 11.2 / 24.9 ps
+     - within 2 ps: met
+   * - clock slew at TT, bank / top
+     - 37.0 / 36.3 ps
+     - 35.7 / 31.3 ps
+     - within 2 ps: met
+   * - data slew at SS, bank / top
+     - 273.4 / 311.7 ps
+     - 284.4 / 309.1 ps
+     - within 2 ps: bank missed, top met
+   * - static drop VDD, bank / top
+     - 0.2204% / 1.865%
+     - 0.2206% / 1.858% / 1.809%
+     - no worse: bank missed by 0.0002 points, top met
+   * - workload power at TT, bank / top with the banks
+     - 28.44 / 144.81 mW
+     - 28.39 / 144.21 mW
+     - no worse: met
+
+The missed targets stay open in signoff/pending with their causes. The changes, the power split into leakage and
+switching, the cells by class and the hold buffers by group are in runs/2026-12-22-signoff-9.rst.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold repair margins from the measured error of the placement estimate: 6 ps in the bank (12 ps) and 8 ps at the
+  top (20 ps); the ECO stages repair the rest against the extraction, the bank's to 8 ps and the top's to 5 ps.
+- The bank's minimum input budgets are 10 ps on every input but ``scan_in`` (0 ps), from the earliest change that
+  the top can make at a bank pin (Linosa-RMP specification, section Timing budgets), with the sign-off port entry to
+  match.
+- The bank's ECO stage repairs slew to 14% under the limit.
+- The top's ECO stage trims its clock groups by sizing toward the mean clock arrival of both levels, reads the
+  constraints again after each extraction and after the trim, repairs slew to 5% under the limit and again after the
+  timing repairs, and repairs setup once more with the input budgets counted as the flat timing counts them.
+
+Weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flat timing setup is +5.53 ps, on a path from a bank's output into the tracker's ``live_count``; the top's setup
+  repairs stop short of their 15-ps margin there, and the gap of about 7 ps between the bank's timing view and its
+  netlist on paths from the bank's outputs is still not explained.
+- The top's registers' clock latency spreads over 99.0 ps at SS, and the bank's over 63.9 ps.
+- After routing the top's registers sit ahead of the banks' (mean 377.2 against 403.1 to 410.2 ps at SS in the flat
+  design of signoff 8), which the top's ECO stage allows for in its input budgets but does not remove.
+- The bank's data slew is 284.4 ps against 320 ps, and its hold at SS +21.7 ps.
+- The sign-off command times the top with the banks as Liberty views. Timing across the partition boundary with the
+  banks' own netlists and extractions is the project's flat script alone.
+
+Release 1.1
+-----------
+
 
 Release 1.1 is the design as built by ``make signoff`` from a clean checkout of commit 8312f2a, in the run recorded
 in runs/2026-12-21-signoff-5.rst (signoff 5). Its records were added by the commits up to 6632fd4, which change no
 input of the flow or of a sign-off run, only records and documents. The release is named by these commits; the
 repository holds no tag. Every figure of the README's table of targets names its run and commit.
 
-Verdicts
---------
+Verdicts of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +147,7 @@ Verdicts
      - none
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's clock tree balances its registers against the banks' registers: a bank counts from its ``clk`` pin plus
   the mean clock arrival of its registers from that pin, which the bank's view step now writes beside each view, and
@@ -41,8 +161,8 @@ Changes from release 1.0
 - Top figures against release 1.0: setup +15.33 ps (+15.4), hold +3.26 ps at FF (+2.85), port-register skew 43.4 ps
   (30.7), mean clock arrival at SS 384.9 ps (391.7), 29,402 placed cells (29,261). The bank is unchanged.
 
-Weaknesses
-----------
+Weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's port-register skew at SS, 43.4 ps, is within 6.6 ps of the bar of 50 ps.
 - After routing the top's registers sit 24 ps ahead of the banks' in the flat design; the flat port budgets'

@@ -426,6 +426,13 @@ configuration's port entry allows it (``input_ns = [0.01, 0.6]``, and 0.1% of th
 buffer. The top's sign-off times each bank pin against the bank's view and the flat timing times the whole path, so
 both check these budgets. The top's own ports keep a minimum of 0 ps: their drivers are outside the design.
 
+Alone, the top's constraints count its port budgets from the mean clock arrival of the top's registers; the flat
+timing counts them from the mean of both levels, which the banks' registers hold later (377.2 against 399.9 ps at SS
+in signoff 8, runs/2026-12-22-signoff-8.rst). An input path therefore has less setup slack flat than at the top's
+sign-off. The top's ECO stage repairs setup once more with the clk budgets counted from a top register at its estimate
+of the mean of both levels plus 5 ps, the gap between that estimate and the flat run's in signoff 8, and then reads
+the top's own constraints again (flow/common/eco.tcl, ``ECO_FLAT_OFFSET``).
+
 In B1 the SRAM read takes about 240 ps at SS with the 10% derate, which leaves about 700 ps for the four-way tag
 compare, the bit select, the forwarding correction and the result register. The 16-entry region compare and the 64:1
 selects stay in B0, where the SRAM address path is short.
@@ -504,10 +511,10 @@ The tracker costs about 455 cells an entry, and ``TRACKER_DEPTH`` is 35, the dep
 nearest to 105,000 cells at the first synthesis. The figures come from the ORFS synthesis of each level
 (runs/2026-12-20-cell-count.rst).
 
-The signoff 5 layout (runs/2026-12-21-signoff-5.rst) has 111,630 placed cells, 6.3% over the plan and inside the
-10% band that the design check holds it to. The table counts them by class on the final database of each level,
-with the bank taken four times in the whole design, and gives the whole design of signoff 2
-(runs/2026-12-21-signoff-2.rst) beside it. Cells that remain from synthesis are found by name in the synthesized
+The signoff 9 layout of release 1.2 (runs/2026-12-22-signoff-9.rst) has 107,574 placed cells, 2.5% over the plan
+and inside the 10% band that the design check holds it to. The table counts them by class on the final database of
+each level, with the bank taken four times in the whole design, and gives the whole design of release 1.1 (signoff 5,
+runs/2026-12-21-signoff-5.rst) beside it. Cells that remain from synthesis are found by name in the synthesized
 netlist, and the flow's cells by the names that its steps give them. The classes add up to the cell count of the
 design check, which leaves out physical-only cells (taps, fillers and decaps), macros and partitions. The last three
 rows compare the layout with the synthesized netlist. Nearly all of the removed cells are synthesis buffers, and a
@@ -521,7 +528,7 @@ produced the figures.
      - bank
      - top
      - all levels
-     - all levels, signoff 2
+     - all levels, release 1.1
    * - flops and clock gates
      - 3,678
      - 4,495
@@ -534,24 +541,24 @@ produced the figures.
      - 75,933
    * - clock tree
      - 673
-     - 638
+     - 604
+     - 3,296
      - 3,330
-     - 3,199
    * - hold buffers
-     - 622
-     - 3,486
+     - 333
+     - 605
+     - 1,937
      - 5,974
-     - 10,925
    * - setup repair
      - 0
+     - 14
+     - 14
      - 11
-     - 11
-     - 15
    * - slew and load repair
-     - 1,098
+     - 1,101
      - 1,754
+     - 6,158
      - 6,146
-     - 6,138
    * - port buffers
      - 122
      - 253
@@ -573,10 +580,10 @@ produced the figures.
      - 240
      - 240
    * - placed cells
-     - 20,557
-     - 29,402
+     - 20,271
+     - 26,490
+     - 107,574
      - 111,630
-     - 116,446
    * - synthesized standard cells
      - 19,980
      - 25,319
@@ -589,20 +596,21 @@ produced the figures.
      - 10,099
    * - resized since synthesis
      - 3,790
-     - 4,673
+     - 4,677
+     - 19,837
      - 19,833
-     - 19,829
 
-Hold buffers were most of the growth in signoff 2, and most of them served scan hops. A direct hop between two flops
-has about 26 to 30 ps of clock-to-output, against 8 ps of hold uncertainty, about 6 ps of hold time and the
-repair margin, which was 20 ps at both levels. Clock skew on the bank's buffered hops was within 10 ps, so the order
-of the chains was not the cause. The bank's margin is now 12 ps, from the measured spread between estimated and
-extracted hold slack (runs/2026-12-21-closure-1.rst), and its hold buffers fell from 1,882 to 640. The top keeps
-20 ps, because its estimate read up to 17.7 ps high on the long nets into the banks. At the bank boundary the input
-budgets take their minimum delay from the mean clock arrival of the bank's registers (138 ps), while the boundary
-registers are clocked at 159 to 162 ps, so each input needs about 45 to 55 ps of delay. At the top, 1,969 of 4,404 scan
-hops in signoff 2 crossed from one leaf net of the tree to another, and those hops took most of the top's scan-hop
-buffers.
+Hold buffers were most of the growth in release 1.1, and most of them served scan hops. A direct hop between two
+flops has about 26 to 30 ps of clock-to-output, against 8 ps of hold uncertainty, about 6 ps of hold time and the
+repair margin, which in release 1.1 was 20 ps at the top, set for the long nets into the banks, and 12 ps in the bank.
+Release 1.2 sets each level's margin from the measured error of the placement estimate against the extraction of
+signoff 5 at 99% of the endpoints of each kind: 6 ps in the bank and 8 ps at the top (runs/2026-12-22-repair-trials.rst,
+section Hold estimate error by kind of endpoint). The nets into the banks, where the estimate read up to 36 ps high,
+are left to the ECO stages, which repair hold against the extraction, the bank's to 8 ps and the top's to 5 ps. The
+top's scan-hop buffers fell from 2,850 to 241 and the bank's from 171 to 66. At the bank boundary the minimum input
+budgets are now 10 ps (section Timing budgets), where release 1.1 had 0 ps against boundary registers clocked 21 to
+24 ps after the registers' mean, which needed 45 to 55 ps of delay at each input; the boundary's buffers fell from 403
+to 263 in each bank.
 
 Each hold buffer is followed forward, through further hold buffers and any logic, to the pins that it serves. A
 scan hop ends at a flop's scan input or at a lockup latch, and a functional endpoint is any other register input.
@@ -620,60 +628,56 @@ own groups.
      - top buffers
      - top endpoints
      - all levels, buffers
-     - all levels, signoff 2
+     - all levels, release 1.1
    * - scan hop
-     - 171
-     - 171
-     - 2,850
-     - 2,672
+     - 66
+     - 64
+     - 241
+     - 219
+     - 505
      - 3,534
-     - 7,742
    * - SRAM or register file input
-     - 46
-     - 29
+     - 4
+     - 5
      - 0
-     - 3
+     - 0
+     - 16
      - 184
-     - 312
    * - bank boundary
-     - 403
-     - 114
+     - 263
+     - 110
      - 0
      - 0
+     - 1,052
      - 1,612
-     - 2,008
    * - top ports
      - 0
      - 0
+     - 324
+     - 362
+     - 324
      - 413
-     - 377
-     - 413
-     - 316
    * - functional
      - 0
      - 0
+     - 40
+     - 25
+     - 40
      - 196
-     - 1,229
-     - 196
-     - 124
    * - more than one group
-     - 2
+     - 0
      -
-     - 27
+     - 0
      -
+     - 0
      - 35
-     - 423
    * - all
-     - 622
-     - 314
-     - 3,486
-     - 4,281
+     - 333
+     - 179
+     - 605
+     - 606
+     - 1,937
      - 5,974
-     - 10,925
-
-Against signoff 4 the top has 141 more hold buffers (3,486 against 3,345), 77 of them on paths from its ports and 67
-on functional paths. Between the two runs the top's tree was balanced anew against the banks' registers, which put
-the banks' registers 17 ps earlier against the top's in the routed design.
 
 Floorplan
 ---------

@@ -289,8 +289,48 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - not run
      - 306.5 x 265.1
      - 2026-12-22-signoff-7.rst
+   * - signoff-8 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout of 1ae5522 (the flow inputs of fa6a016), whole sign-off (PASS)
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-22-signoff-8.rst
+   * - signoff-8 (top)
+     - ``linosa_rmp``
+     - GDS, ECO with the clock trim, whole sign-off (PASS); the project's flat timing failed setup by 6.69 ps
+     - +13.64
+     - 0
+     - +4.09
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-22-signoff-8.rst
+   * - signoff-9 (bank)
+     - ``rmp_bank``
+     - GDS from a clean checkout of 6c16b97, whole sign-off (PASS); release 1.2
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-22-signoff-9.rst
+   * - signoff-9 (top)
+     - ``linosa_rmp``
+     - GDS, ECO with setup also repaired against the flat timing's input budgets, whole sign-off (PASS); release 1.2
+     - +13.64
+     - 0
+     - +4.10
+     - 0
+     - 0
+     - 306.5 x 265.1
+     - 2026-12-22-signoff-9.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
-databases of signoff 5) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
-signoff 5 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+databases of signoff 9) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
+signoff 9 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.

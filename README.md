@@ -10,74 +10,76 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
-**Version 1.1** (doc/release.rst). Both levels are signed off and every project script passes: one `make signoff`
-from a clean checkout of commit 8312f2a gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp`, and flat timing,
+**Version 1.2** (doc/release.rst). Both levels are signed off and every project script passes: one `make signoff`
+from a clean checkout of commit 6c16b97 gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp`, and flat timing,
 the design counts, the cells by class, the chain trace, the scan shift, the joined MBIST and the four-state
-simulation all passed (signoff 5, runs/2026-12-21-signoff-5.rst). signoff/pending holds no row of the sign-off
-checks; its rows are the open targets of release 1.2.
+simulation all passed (signoff 9, runs/2026-12-22-signoff-9.rst). signoff/pending holds no row of the sign-off
+checks; its rows are the targets of release 1.2 that the release misses.
 
-Release 1.2 is not out. Its job is to recover the cells that timing repair added (targets: at most 108,000 placed
-cells, 2,500 hold buffers of which 1,000 at the top, and registers' clock latency spread of 80 ps at the top and 50 ps
-in the bank), with no timing figure more than 2 ps worse than in release 1.1. The changes tried for it took the
-design to 107,259 cells and 1,663 hold buffers (475 at the top) in a trial run, but neither that run nor signoff 6
-passed sign-off at the top: in signoff 6 the top missed setup after its ECO stage. Main holds the third attempt
-(commit fa6a016): signoff 6's bank with its ECO stage repairing hold and slew to release 1.1's figures, and the top
-on release 1.1's clock tree with the lower hold margin and a clock trim in its ECO stage. Its sign-off run, signoff 7,
-signed off the bank (setup +63.6 ps, hold +7.8 ps, 28.39 mW) but had not finished the top when the work was handed
-in, so the third attempt is not signed off; release 1.1 builds from commit 8312f2a (runs/2026-12-22-signoff-7.rst). The trials, their figures and the causes
-found are in runs/2026-12-22-repair-trials.rst, runs/2026-12-22-repair-trial-run.rst and
-runs/2026-12-22-signoff-6.rst. signoff/pending lists each target of release 1.2 as open, with its best figure.
+Release 1.2 recovers most of the cells that timing repair added in release 1.1, with the RTL unchanged: 107,574
+placed cells (111,630) and 1,937 hold buffers, 605 of them at the top (5,974 and 3,486), against targets of 108,000,
+2,500 and 1,000. The hold repair margins now follow the measured error of the placement estimate (6 ps in the bank,
+8 ps at the top, where they were 12 and 20), the ECO stages repair the rest against the extraction, the bank's minimum
+input budgets are 10 ps, and the top's ECO stage trims its clock groups on the extraction and repairs setup against
+the flat timing's input budgets as well as its own.
 
-Release 1.1 differs from 1.0 in the top's clock tree, which now balances the top's registers against the banks'
-registers (the bank's view step writes their mean clock arrival), and in the top's ECO stage, which repairs setup to
-15 ps. Flat timing, which failed by 4.71 ps in release 1.0, passes by 9.69 ps.
+What release 1.2 misses of its targets (signoff/pending, with causes):
 
-Thin margins and known weaknesses, from that run:
+- The registers' clock latency spread at SS is 99.0 ps at the top and 63.9 ps in the bank (targets 80 and 50; release
+  1.1 121.6 and 62.4).
+- Flat timing setup is +5.53 ps (release 1.1 +9.69), on a path from a bank's output into the tracker, and across the
+  partition boundary +5.53 against +11.67 ps: more than 2 ps worse.
+- The bank's hold at SS is +21.7 ps (+30.3; at FF, where hold binds, +7.8 against +7.6), its data slew 284.4 ps
+  (273.4) and its static drop on VDD 0.2206% (0.2204%).
 
-- The top's port-register skew at SS is 43.4 ps against a bar of 50 ps (30.7 ps in release 1.0): the bands end the
-  balance up to 19 ps apart on placement parasitics.
-- After routing the top's registers still sit 24 ps ahead of the banks' (41 ps in release 1.0; mean clock arrival
-  at SS in the flat design, 384.7 against 408.8 ps): the clock tree step balances on placement parasitics, and
-  routing makes the top's long clock wires faster than estimated. Flat timing counts port budgets from the mean over
-  both levels (403.2 ps), 18.3 ps after the top's own (384.9 ps), so the top's input budgets lose that much of their
-  margin in the flat run.
-- A path from a bank's output timed 6.7 ps worse in the flat run than against the bank's timing view in the trial
-  run (runs/2026-12-21-balance-trial.rst); the top's ECO margin of 15 ps covers it, and the cause in the view is not
-  found.
-- The worst data slew at the top is 311.7 ps against 320 ps.
+Release 1.1 (commit 8312f2a, signoff 5, runs/2026-12-21-signoff-5.rst) still builds from its commit: its `make
+handoff` and sign-off's power check were run again in signoff 8's session and gave the same power, 28.438 and
+144.806 mW (runs/2026-12-22-signoff-9.rst).
+
+Thin margins and known weaknesses, from signoff 9:
+
+- After routing the top's registers sit ahead of the banks' in the flat design (mean clock arrival at SS 377.2 ps
+  against 403.1 to 410.2 ps in the banks, signoff 8's flat design, whose layout signoff 9 keeps up to the top's ECO
+  stage). Flat timing counts the top's input budgets from the mean of both levels, 22.7 ps after the top's own; the
+  top's ECO stage repairs setup against both.
+- A path from a bank's output times about 7 ps worse in the flat run than against the bank's timing view; the cause
+  in the view is not found. The top's setup repairs stop at +10.7 ps on the tracker's ``live_count`` against their
+  15-ps margin, and the flat timing's worst path, +5.53 ps, is of this kind.
+- The worst data slew at the top is 309.1 ps against 320 ps.
+- The top's port-register skew at SS is 24.9 ps against a bar of 50 ps (43.4 ps in release 1.1).
 
 The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
 
 ## Targets and measured results
 
-Figures come from signoff 5 at commit 8312f2a (runs/2026-12-21-signoff-5.rst) unless the last column names another
+Figures come from signoff 9 at commit 6c16b97 (runs/2026-12-22-signoff-9.rst) unless the last column names another
 run. Timing rests on typical-only SRAM views, derated by 10%, so it is an estimate. The top is timed with the bank's
 Liberty views; the flat timing across both levels is the project's own script.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 5, 8312f2a |
-| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 5, 8312f2a |
-| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 5, 8312f2a |
-| MBIST through the TAP | 25,000 cycles | 21,910 in the bench on the RTL; passes on each level's final netlist from four starts (sign-off's gate-level run, no cycle count); 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 5 bench, gatesim and `make mbist-joined`, 8312f2a; runs/2026-12-21-joined-netlists.rst |
-| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 5, 8312f2a |
-| RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 5, 8312f2a |
-| cells as placed, all levels | about 105,000 | 111,630 (bank 20,557 four times, top 29,402), 6.3% over | `make check-design` in signoff 5, 8312f2a |
-| macros | 22 | 22 | `make check-design` in signoff 5, 8312f2a |
-| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff 5, 8312f2a |
-| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +57.4 / +7.6 ps (hold +30.3 ps at SS) | signoff 5, 8312f2a |
-| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +15.33 / +3.26 ps (hold +6.48 ps at SS) | signoff 5, 8312f2a |
-| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 10.3 / 43.4 ps | signoff 5, 8312f2a |
-| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 37.0 / 36.3 ps | signoff 5, 8312f2a |
-| data slew at SS, `rmp_bank` / `linosa_rmp` | 320 ps | 273.4 / 311.7 ps, no pin over | signoff 5, 8312f2a |
-| flat timing across both levels, setup / hold, every mode | 0 ps | +9.69 ps / +5.80 ps; across the partition boundary +11.67 ps setup, +60.26 ps hold | `make check-flat-timing` in signoff 5, 8312f2a |
-| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.1% routed | signoff 5, 8312f2a |
-| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows | bank placement in the top of signoff 5, 8312f2a |
-| SLVT share | 32% | 14.3% in the bank, 0% at the top, 10.5% in all | `make check-design` in signoff 5, 8312f2a |
-| static IR drop, bank / top | 0.4% / 2.0% | 0.220% VDD, 0.190% VSS / 1.865% VDD, 1.813% VSS; both levels together 2.09%, 2.61% at 1.25 times the workload power, against 3% | signoff 5, 8312f2a |
-| workload power, bank / top with the banks | | 28.4 / 144.8 mW | signoff 5, 8312f2a |
-| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 5, 8312f2a |
-| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; DRC clean on the windows that the sign-off deck ran (36 of 156 in the bank, 168 of 837 at the top; markers of the 11 and 17 rules that stock cells break too are not judged); LVS clean, traced metal to pins (ASAP7 has no LVS deck) | signoff 5, 8312f2a |
+| requests accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 9, 6c16b97 |
+| notices accepted per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload` in signoff 9, 6c16b97 |
+| request to early read, uncontended | 7 cycles | 6 | bench `+test=latency` in signoff 9, 6c16b97 |
+| MBIST through the TAP | 25,000 cycles | 21,910 in the bench on the RTL; passes on each level's final netlist from four starts (sign-off's gate-level run, no cycle count); 21,870 on the joined final netlists, with a stuck-at fault in each macro type read back as its own fail bit | signoff 9 bench, gatesim and `make mbist-joined`, 6c16b97; runs/2026-12-21-joined-netlists.rst |
+| mutants caught, all / control | 85% / 70% | top 100% / 95% (30 of 30, 19 of 20); bank 100% / 95% | signoff 9, 6c16b97 |
+| RTL coverage, lines / branches | 90% / 90% | top 100% / 100% with one unreachable arm excluded; bank 100% / 100% | signoff 9, 6c16b97 |
+| cells as placed, all levels | about 105,000 | 107,574 (bank 20,271 four times, top 26,490), 2.5% over; 1,937 hold buffers, 605 at the top | `make check-design`, `make check-cells` in signoff 9, 6c16b97 |
+| macros | 22 | 22 | `make check-design` in signoff 9, 6c16b97 |
+| die area, `rmp_bank` / `linosa_rmp` | 14,300 / 81,300 um2 | 14,293 / 81,266 um2 | signoff 9, 6c16b97 |
+| `rmp_bank` setup / hold WNS, SS / FF, every mode | 0 ps | +63.6 / +7.8 ps (hold +21.7 ps at SS) | signoff 9, 6c16b97 |
+| `linosa_rmp` setup / hold WNS, SS / FF, every mode | 0 ps | +13.64 / +4.10 ps (hold +4.88 ps at SS) | signoff 9, 6c16b97 |
+| port-register skew at SS, `rmp_bank` / `linosa_rmp` | 50 ps | 11.2 / 24.9 ps | signoff 9, 6c16b97 |
+| clock slew at TT, `rmp_bank` / `linosa_rmp` | 60 ps | 35.7 / 31.3 ps | signoff 9, 6c16b97 |
+| data slew at SS, `rmp_bank` / `linosa_rmp` | 320 ps | 284.4 / 309.1 ps, no pin over | signoff 9, 6c16b97 |
+| flat timing across both levels, setup / hold, every mode | 0 ps | +5.53 ps / +4.63 ps; across the partition boundary +5.53 ps setup, +45.14 ps hold | `make check-flat-timing` in signoff 9, 6c16b97 |
+| partition utilization | 54% | 54% at the floorplan (the flow's core utilization of the synthesized area), 56.0% routed | signoff 9, 6c16b97 |
+| channels between partitions | 10 um at most | 9.990 um between the columns, 9.744 um between the rows | bank placement in the top of signoff 9, 6c16b97 |
+| SLVT share | 32% | 14.5% in the bank, 0% at the top, 10.9% in all | `make check-design` in signoff 9, 6c16b97 |
+| static IR drop, bank / top | 0.4% / 2.0% | 0.221% VDD, 0.193% VSS / 1.858% VDD, 1.809% VSS; both levels together 2.08%, 2.60% at 1.25 times the workload power, against 3% | signoff 9, 6c16b97 |
+| workload power, bank / top with the banks | | 28.4 / 144.2 mW; leakage 0.70 / 3.10 mW (release 1.1: 0.70 / 3.10), the split in runs/2026-12-22-signoff-9.rst | signoff 9, 6c16b97 |
+| scan chains within 10% of the mean | 10% | 16 chains of 1,190 and 1,191 flops; all 16 flush on the joined final netlists | `make scan-check-top`, `make scan-shift` in signoff 9, 6c16b97 |
+| routing violations, DRC and LVS, bank / top | 0 | 0 / 0; DRC clean on the windows that the sign-off deck ran (36 of 156 in the bank, 168 of 837 at the top; markers of the 11 and 17 rules that stock cells break too are not judged); LVS clean, traced metal to pins (ASAP7 has no LVS deck) | signoff 9, 6c16b97 |
 
 ## Test command
 
@@ -92,9 +94,10 @@ floorplan and scan-chain checks and `signoff run --early`, the bank's placed vie
 `make signoff` rebuilds both levels to GDS with their views (`make handoff`), runs `signoff run --record` on the
 bank beside the top's flow and then on the top, and then the project's own scripts (`make checks`, and the chain
 trace, shift, joined MBIST and four-state simulations beside the top's run). It runs outside CI. From a clean checkout
-it took 2 h 01 min here (signoff 5, runs/2026-12-21-signoff-5.rst): the bank to its views in 48 minutes (six
-threads, eight for routing), the top from synthesis to its views in 48 minutes (eight threads to placement, twelve
-after), the top's sign-off run 13 minutes and flat timing 6 minutes.
+it took 2 h 27 min here (signoff 9, runs/2026-12-22-signoff-9.rst, with other work on the machine for its first
+53 minutes): the bank to its views in 69 minutes (six threads, eight for routing), the top from synthesis to its
+views in 48 minutes (eight threads to placement, twelve after), the top's sign-off run 15 minutes and the checks
+8 minutes; release 1.1's signoff 5 took 2 h 01 min alone on the machine.
 
 Other targets:
 
