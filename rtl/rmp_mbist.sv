@@ -50,6 +50,8 @@ module rmp_mbist
   logic pass_last;
   logic sequence_end;
   logic drain_end;
+  logic test_start;
+  logic test_end;
 
   // first operation of an element as {read, write, invert}
   function automatic logic [2:0] first_op(input logic checkerboard, input logic [2:0] index);
@@ -85,6 +87,8 @@ module rmp_mbist
   assign pass_last = bist_checkerboard || (bist_background == BACKGROUND_LAST && algorithm == 2'd1);
   assign sequence_end = op_last && address_last && element_last && pass_last;
   assign drain_end = state == DRAIN && drain_count == DRAIN_CYCLES - 2'd1;
+  assign test_start = state == IDLE && start_edge;
+  assign test_end = state == SWEEP && sweep_cleared && init_done == '1;
 
   // test control
   always_ff @(posedge clk) begin
@@ -95,7 +99,6 @@ module rmp_mbist
       func_hold <= 1'b0;
       drain_count <= '0;
       sweep_cleared <= 1'b0;
-      done <= 1'b0;
     end else begin
       start_last <= start_sync;
 
@@ -105,12 +108,11 @@ module rmp_mbist
 
       unique case (state)
         IDLE: begin
-          if (start_edge) begin
+          if (test_start) begin
             state <= SETUP;
             algorithm <= algorithm_tck;
             func_hold <= 1'b1;
             sweep_cleared <= 1'b0;
-            done <= 1'b0;
           end
         end
         SETUP: begin
@@ -133,15 +135,26 @@ module rmp_mbist
           func_hold <= 1'b0;
         end
         SWEEP: begin
-          if (sweep_cleared && init_done == '1) begin
+          if (test_end) begin
             state <= IDLE;
-            done <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // test result
+  // done is kept through rst_n, because the TAP loads its copy of done and the fail flags up to three tck edges after
+  // done rises. Only a new start clears it. Before the first test its value never reaches the copy, which loads on a
+  // rise of done that the TAP sees after trst_n.
+  always_ff @(posedge clk) begin
+    if (rst_n && test_start) begin
+      done <= 1'b0;
+    end else if (rst_n && test_end) begin
+      done <= 1'b1;
     end
   end
 
