@@ -407,13 +407,14 @@ Data registers shift least significant bit first. ``MBIST_CTRL`` captures its cu
 March C- followed by the checkerboard (0 and 3), March C- alone (1) or the checkerboard alone (2).
 
 A test starts when ``start`` changes from 0 to 1 at Update-DR. To run again, write 0 and then 1. ``rst_n`` does not
-restart a test when ``start`` was left at 1. A test is a functional reset of the ``clk`` domain outside the MBIST
-controller, collars and status: readies and valids fall at start, all queued work is discarded, and the test ends
-with the tag sweep. ``done`` rises at the end, within 25,000 ``clk`` cycles of the Update-DR, and readies rise with it.
-A test ends only at ``done`` or at ``rst_n``.
+restart a test when ``start`` was left at 1, and a 0-to-1 of ``start`` while a test runs is ignored. A test is a
+functional reset of the ``clk`` domain outside the MBIST controller, collars and status: readies and valids fall at
+start, all queued work is discarded, and the test ends with the tag sweep. ``done`` rises at the end, within 25,000
+``clk`` cycles of the Update-DR, and readies rise with it. A test ends only at ``done`` or at ``rst_n``.
 
 ``MBIST_STATUS`` captures a copy that is loaded when ``done`` rises and cleared by a new start or ``trst_n``. ``fail``
-bit *n* is set when macro *n* returned a wrong word.
+bit *n* is set when macro *n* returned a wrong word. ``rst_n`` leaves ``done`` and the fail bits of a test that has
+ended as they are, so the copy shows the result whatever ``rst_n`` does after ``done`` has risen.
 
 .. list-table::
    :header-rows: 1

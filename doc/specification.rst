@@ -361,7 +361,9 @@ The command ``{bist_active, bist_read, bist_write, bist_addr, bist_background, b
 bist_clear}`` leaves the controller from a register and reaches every collar through one more register, the bank's
 boundary register or a matching one at the top. A collar ignores commands whose address is beyond its macro's depth.
 It drives the macro while ``bist_active`` is high, keeps the expected word of a read for one cycle, compares the read
-data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears the fail bits at start.
+data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears the fail bits at start. ``rst_n`` ends
+a running test but clears neither ``done`` nor a fail bit, since the TAP loads its copy of them through a ``tck``
+synchronizer up to three ``tck`` edges after ``done`` rises.
 
 Each operation takes one cycle over addresses 0 to 255. March C- (DFT Design: MBIST Algorithm Test, section 2) takes
 10N operations a background, 2,560 cycles, and eight backgrounds take 20,480. The checkerboard adds 4N = 1,024. The
@@ -383,11 +385,11 @@ Modes
      - what is timed
    * - ``func``
      - 1.0 ns
-     - ``scan_en`` = 0, ``scan_mode`` = 0, MBIST active register at 0
+     - ``scan_en`` = 0, ``scan_mode`` = 0, collars' copies of the MBIST active register at 0
      - functional paths and ports
    * - ``mbist``
      - 1.0 ns
-     - ``scan_en`` = 0, ``scan_mode`` = 0, MBIST active register at 1
+     - ``scan_en`` = 0, ``scan_mode`` = 0, collars' copies of the MBIST active register at 1
      - controller, collars and SRAM paths
    * - ``shift``
      - 10 ns
@@ -454,35 +456,37 @@ included. No exception covers a clock-gate enable, a macro or partition pin or a
      - endpoints
      - reason
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]``
-     - 69, 65, 47
+     - 73, 69, 47
      - 23 register data pins (``u_tap/status_copy[22:1]`` and the first flop of ``u_tap/u_done_sync``)
      - The clocks are asynchronous and every crossing passes a synchronizer or is qualified by a synchronized flag,
        so the crossing is bounded to 1 ns with no hold check.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]``
-     - 70, 66, 48
+     - 74, 70, 48
      - 3 register data pins (``u_mbist/algorithm[1:0]`` and the first flop of ``u_mbist/u_start_sync``)
      - as above
    * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]``
-     - 71, 67, 49
+     - 75, 71, 49
      - 23 register data pins, as for the first line
      - as above
    * - ``set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]``
-     - 72, 68, 50
+     - 76, 72, 50
      - 3 register data pins, as for the second line
      - as above
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]``
-     - 76, 72, 54
+     - 80, 76, 54
      - 89 asynchronous reset pins (the two flops of ``u_reset_sync`` and 87 flops of ``u_tap``)
      - Both resets assert asynchronously and are bounded to one ``clk`` period. ``rst_n`` is released through a
        synchronizer. ``trst_n`` reaches the TAP's flops directly and is released while ``tck`` is held low
        (Linosa-RMP test modes, section Test access port).
 
-The top has 15 exceptions over its three modes, which cover 141 endpoints in each mode and 423 in all. The signoff 2
-constraints also held a ``set_false_path -hold`` from the two reset ports in each mode. The ports have no input
-delay, so it removed no check in any mode, and it was taken out. Sign-off counts the ``set_case_analysis`` commands
-among its exceptions as well (8 at the top and 10 in the bank), so its signoff 2 figures were 26 exceptions and 690
-excepted endpoints at the top, with the reset line included. In signoffs 4 and 5 (runs/2026-12-21-signoff-5.rst) they
-were 23 exceptions and 423 excepted endpoints at the top, and 10 and 0 in the bank.
+The top has 15 exceptions over its three modes, which cover 141 endpoints in each mode and 423 in all. Sign-off
+counts the ``set_case_analysis`` commands among its exceptions as well, 10 at the top and 8 in the bank. At the top
+they hold ``scan_en``, ``scan_mode`` and, in ``func`` and ``mbist``, the payload and backlog collars' copies of the
+MBIST active register (``u_payload/active_q``, ``u_backlog_memory/active_q``). In the bank they hold ``scan_en``,
+``scan_mode`` and, in ``func`` and ``mbist``, the boundary register ``command_active`` that captures ``bist_active``.
+No constant is set on the controller's register or on the bank's ``bist_active`` pin, so the paths into the copies
+are timed in every mode. Sign-off's figures are therefore 25 exceptions and 423 excepted endpoints at the top, and
+8 and 0 in the bank.
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The

@@ -283,7 +283,9 @@ Capture
 
 With ``scan_en`` low, each ``clk`` pulse loads every scan flop from its functional input. No cell reads
 ``scan_mode``, so a capture sees the functional logic unchanged, and its paths are timed at 1.0 GHz by the ``func``
-and ``mbist`` modes, which hold the MBIST active register at 0 and at 1. ``rst_n`` stays high and ``trst_n`` low
+and ``mbist`` modes. These hold the collars' copies of the MBIST active register at 0 and at 1 (``active_q`` in the
+payload and backlog register files, ``command_active`` in each bank), so the paths from the controller's register into
+the copies are timed at speed in both. ``rst_n`` stays high and ``trst_n`` low
 throughout. The project writes no capture patterns. ATPG works from the final netlists and the chain lists.
 
 Flops outside the chains
@@ -354,9 +356,12 @@ while ``tck`` is held low, so that no TAP register samples in the cycle of the r
 
 The fields of ``MBIST_CTRL`` and ``MBIST_STATUS`` are given in Linosa-RMP interface, section Test access port. The
 identification code has version 1, part number 16'h5250 (the value of the ``ID`` configuration register) and
-manufacturer code 0. The status copy is loaded through a two-flop synchronizer on ``tck`` when ``done`` rises, and is
-cleared by a new start and by ``trst_n``, never by ``rst_n``. A ``trst_n`` pulse while a test runs is therefore
-harmless, but a pulse after ``done`` has risen loses the result until the next test.
+manufacturer code 0. The status copy is loaded through a two-flop synchronizer on ``tck`` when ``done`` rises, up to
+three ``tck`` edges later, and is cleared by a new start and by ``trst_n``, never by ``rst_n``. The controller's
+``done`` and the collars' fail flags are not cleared by ``rst_n`` either, only by the next start, so the copy holds the
+result however soon ``rst_n`` follows ``done``. Their value before the first test is undefined and never reaches the
+copy, which loads only on a rise of ``done`` that the TAP sees after ``trst_n``. A ``trst_n`` pulse while a test runs
+is harmless, but a pulse after ``done`` has risen loses the result until the next test.
 
 Memory BIST
 -----------

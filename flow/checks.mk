@@ -12,12 +12,13 @@ CHECK_BANK_NETLIST ?= $(CHECK_BANK_SIGNOFF)/layout/final.v
 CHECK_TOP_PARASITICS ?= $(CHECK_TOP_SIGNOFF)/parasitics
 CHECK_BANK_PARASITICS ?= $(CHECK_BANK_SIGNOFF)/parasitics
 
-.PHONY: checks check-flat-timing check-design check-cells
+.PHONY: checks check-flat-timing check-active-paths check-design check-cells
 
 # every check runs, and the target fails if any of them failed
 checks:
 	status=0; \
 	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) check-active-paths || status=1; \
 	$(MAKE) check-design || status=1; \
 	$(MAKE) check-cells || status=1; \
 	exit $$status
@@ -27,6 +28,12 @@ check-flat-timing:
 	FLAT_REPORTS=$(CHECKS_OUT)/flat_timing TOP_NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) \
 	  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) BANK_PARASITICS=$(CHECK_BANK_PARASITICS) \
 	  sta -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl
+
+# the MBIST active register into the copies that the collars read, at each level in the at-speed modes
+check-active-paths:
+	ACTIVE_REPORTS=$(CHECKS_OUT)/active_paths TOP_NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) \
+	  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) BANK_PARASITICS=$(CHECK_BANK_PARASITICS) BANK_VIEWS=$(CHECK_BANK_VIEWS) \
+	  sta -no_splash -exit $(CHECKS_ROOT)/scripts/active_paths.tcl
 
 # cell and macro counts, SLVT share, utilization, pin sides and clock figures of both levels
 check-design:

@@ -10,7 +10,7 @@ if {![info exists ::env(FLAT_MODE)]} {
   foreach mode $modes {
     set sessions {}
     foreach corner $corners {
-      file delete $reports/${mode}_$corner.row
+      file delete $reports/${mode}_$corner.row $reports/${mode}_$corner.active
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
       set log $reports/${mode}_$corner.log
@@ -44,6 +44,19 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
   }
   append table "\nworst paths across the partition boundary\n" [join $crossings "\n"] "\n"
+  set active {}
+  foreach mode {func mbist} {
+    foreach corner $corners {
+      if {![file exists $reports/${mode}_$corner.active]} {
+        set failed 1
+        continue
+      }
+      set file [open $reports/${mode}_$corner.active]
+      lappend active {*}[split [string trim [read $file]] "\n"]
+      close $file
+    }
+  }
+  append table "\npaths from the MBIST active register to its copies\n" [join $active "\n"] "\n"
   append table "\nslack and TNS in ps; in, out: paths through the partitions' inputs or outputs; bank: paths that start\n"
   append table "and end inside the partitions\n"
   set file [open $reports/flat_timing.txt w]
@@ -70,7 +83,9 @@ foreach name {TOP_NETLIST BANK_NETLIST TOP_PARASITICS BANK_PARASITICS} {
 set spef_name [dict get {slow SS fast FF} $corner]
 set top_spef $::env(TOP_PARASITICS)/$spef_name.spef
 set bank_spef $::env(BANK_PARASITICS)/$spef_name.spef
-set sdc [file normalize [file dirname $script]/../flow/constraints/linosa_rmp_$mode.sdc]
+set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) :
+  "[file dirname $script]/../flow/constraints"}]
+set sdc [file normalize $constraints/linosa_rmp_$mode.sdc]
 foreach file [list $::env(TOP_NETLIST) $::env(BANK_NETLIST) $top_spef $bank_spef $sdc] {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -154,6 +169,19 @@ if {[llength $unannotated]} {
 set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Each bank's constraints hold its boundary copy of bist_active in the at-speed modes, 0 in func and 1 in mbist, and
+# the flat timing holds every copy the same way. The copies have only an inverted output (QN) after mapping.
+if {$mode in {func mbist}} {
+  foreach bank $banks {
+    set copy [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $bank]/bist_active] -endpoints_only -flat]]
+    if {[llength $copy] != 1} {
+      fail "[llength $copy] registers behind [get_full_name $bank]/bist_active, 1 expected"
+    }
+    set output [get_pins -of_objects $copy -filter "direction == output"]
+    set_case_analysis [expr {($mode eq "mbist") != ([get_property $output lib_pin_name] eq "QN")}] $output
+  }
+}
 # the constraints set loads on the ports, which are timed right only once the parasitics are read again
 read_parasitics
 
@@ -197,6 +225,39 @@ foreach side {max min} {
   set slack(bank,$side) [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
 }
 
+# The MBIST controller's active register reaches its six copies (the payload's, the backlog's and each bank's) in
+# one cycle, since it rises with the first write of a test. Each path must be timed in the at-speed modes.
+set active_rows {}
+if {$mode in {func mbist}} {
+  set active [get_cells u_mbist/bist_active*]
+  set copies [concat [get_cells {u_payload/active_q* u_backlog_memory/active_q*}] \
+    [lmap bank $banks { get_cells -of_objects [get_fanout -from [get_pins [get_full_name $bank]/bist_active] \
+      -endpoints_only -flat] }]]
+  if {[llength $active] != 1 || [llength $copies] != 6} {
+    fail "[llength $active] active registers and [llength $copies] copies found, 1 and 6 expected"
+  }
+  foreach copy $copies {
+    set data [get_pins -of_objects $copy -filter "lib_pin_name == D"]
+    foreach side {max min} {
+      set paths [find_timing_paths -from $active -to $data -path_delay $side]
+      set label [dict get {max setup min hold} $side]
+      if {![llength $paths]} {
+        lappend active_rows [format "%-6s %-5s %-5s %9s  %s" $mode $corner $label none [get_full_name $copy]]
+        set active_missing 1
+        continue
+      }
+      set path [lindex $paths 0]
+      lappend active_rows [format "%-6s %-5s %-5s %9.2f  %s -> %s" $mode $corner $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -from $active -to $data -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 2 >> $report
+    }
+  }
+}
+set file [open $reports/${mode}_$corner.active w]
+puts -nonewline $file [join $active_rows "\n"]
+close $file
+
 set row [open $reports/${mode}_$corner.row w]
 puts $row [format "%-6s %-5s %9s %11s %9s %11s %9s %9s %9s %9s %9s %9s" $mode $corner $setup_wns $setup_tns \
   $hold_wns $hold_tns $slack(in,max) $slack(in,min) $slack(out,max) $slack(out,min) $slack(bank,max) $slack(bank,min)]
@@ -206,4 +267,7 @@ puts "mode $mode corner $corner setup $setup_wns ($setup_tns) hold $hold_wns ($h
 
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail "negative slack"
+}
+if {[info exists active_missing]} {
+  fail "a path from the MBIST active register to a copy is not timed"
 }

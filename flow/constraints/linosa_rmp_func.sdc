@@ -14,10 +14,14 @@ if {![info exists ::env(FLOW_ALL_MODES)]} {
   set_case_analysis 0 [get_ports scan_en]
   # scan is off in functional operation
   set_case_analysis 0 [get_ports scan_mode]
-  # The collars stay off in functional operation, so the MBIST controller's active register is held low.
-  # The register has only an inverted output (QN) after mapping, which is then held high.
-  set bist_active [get_pins -of_objects [get_cells u_mbist/bist_active*] -filter "direction == output"]
-  set_case_analysis [expr {[get_property $bist_active lib_pin_name] eq "QN"}] $bist_active
+  # The collars stay off in functional operation, so the payload collar's copy of the MBIST active register is
+  # held low. The constant goes on the copy, not on the controller's register, so that the path into the copy stays
+  # timed. The copy has only an inverted output (QN) after mapping, which is then held high.
+  set payload_active [get_pins -of_objects [get_cells u_payload/active_q*] -filter "direction == output"]
+  set_case_analysis [expr {[get_property $payload_active lib_pin_name] eq "QN"}] $payload_active
+  # the backlog collar's copy, held as the payload's
+  set backlog_active [get_pins -of_objects [get_cells u_backlog_memory/active_q*] -filter "direction == output"]
+  set_case_analysis [expr {[get_property $backlog_active lib_pin_name] eq "QN"}] $backlog_active
 }
 
 # drivers and loads

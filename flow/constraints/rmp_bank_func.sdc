@@ -24,10 +24,9 @@ if {![info exists ::env(FLOW_ALL_MODES)]} {
   set_case_analysis 0 [get_ports scan_mode]
 
   # The controller holds bist_active low outside a test, so the collars pass the functional ports through. The
-  # command is captured by a boundary register (QN output), and the constant is set there too, because case
-  # analysis does not pass a register.
+  # constant goes on the boundary register that captures the pin (QN output), not on the pin, so that the path from
+  # the pin into the register stays timed.
   set bist_active_reg [get_cells -of_objects [get_fanout -from [get_ports bist_active] -endpoints_only -flat]]
-  set_case_analysis 0 [get_ports bist_active]
   set_case_analysis 1 [get_pins -of_objects $bist_active_reg -filter "direction == output"]
 }
 

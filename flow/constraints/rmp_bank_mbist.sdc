@@ -20,11 +20,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-# The controller holds bist_active high for a whole test, so the collars own the macro ports. The command is
-# captured by a boundary register (QN output), and the constant is set there too, because case analysis does not
-# pass a register.
+# The controller holds bist_active high for a whole test, so the collars own the macro ports. The constant goes on
+# the boundary register that captures the pin (QN output), not on the pin, so that the path from the pin into the
+# register is timed at speed.
 set bist_active_reg [get_cells -of_objects [get_fanout -from [get_ports bist_active] -endpoints_only -flat]]
-set_case_analysis 1 [get_ports bist_active]
 set_case_analysis 0 [get_pins -of_objects $bist_active_reg -filter "direction == output"]
 
 # ports
