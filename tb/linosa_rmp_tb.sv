@@ -140,12 +140,22 @@ module linosa_rmp_tb;
     end
   end
 
-  // tck is asynchronous to clk, so its phase is offset on purpose
+  // tck is asynchronous to clk, so its phase is offset on purpose. A test can lengthen one low phase of
+  // tck by tck_stretch_ns to move every later tck edge against clk.
+  real tck_stretch_ns = 0.0;
+  realtime tck_rise_ns = 0.0;
+
   initial begin
     #3.37;
     forever begin
       #10.0;
       tck = ~tck;
+      if (tck) begin
+        tck_rise_ns = $realtime;
+      end else if (tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
     end
   end
 

@@ -693,6 +693,7 @@
     k = last_lookup();
     wait_lookup_response(k);
     quiesce_and_audit(1'b0);
+    reset_after_done();
 
     // trst_n alone leaves traffic running
     set_traffic(90, 90, 5);
@@ -709,6 +710,99 @@
     tap_check_idcode();
     wait_cycles(300);
     quiesce_and_audit(1'b0);
+  endtask
+
+  function automatic string macro_name(int id);
+    if (id == linosa_rmp_tb_pkg::PAYLOAD_MACRO) begin
+      return "tracker payload";
+    end else if (id == linosa_rmp_tb_pkg::BACKLOG_MACRO) begin
+      return "notice backlog";
+    end else if (is_tag(id)) begin
+      return $sformatf("bank %0d tag", id / 5);
+    end
+    return $sformatf("bank %0d bitmap %0d", id / 5, id % 5 - 1);
+  endfunction
+
+  // The TAP loads its status copy up to three tck edges after done, so rst_n is asserted at each of 0 to
+  // 70 cycles after the readies rise with done. Done comes a fixed number of clk cycles after the start's
+  // Update-DR, which is a tck edge, so once trial k runs one low phase of tck is lengthened by
+  // (3k + k div 20) mod 20 ns. Every 20 trials then put done in each of the 20 clk cycles of the tck
+  // period, and every 40 put rst_n in each of them.
+  localparam int RESET_DELAYS = 71;
+
+  task automatic reset_after_done_sweep(bit with_fault);
+    string kind = "no stuck-at cell";
+    string failed = "";
+    int failures = 0;
+    bit done_phases[int];
+    bit reset_phases[int];
+    watchdog_cycles = cycle + RESET_DELAYS * 4000;
+    if (with_fault) begin
+      kind = "a stuck-at cell in one macro";
+    end
+    for (int delay = 0; delay < RESET_DELAYS; delay++) begin
+      int trial = with_fault ? delay : RESET_DELAYS + delay;
+      int macro = delay % linosa_rmp_tb_pkg::MACROS;
+      string target = "no stuck-at cell";
+      logic [22:0] expected = 23'h000001;
+      logic [22:0] status;
+      logic [63:0] out;
+      realtime done_phase, reset_phase;
+
+      // one stuck-at cell
+      if (with_fault) begin
+        target = macro_name(macro);
+        expected = {22'(1) << macro, 1'b1};
+        linosa_rmp_tb_pkg::fault_address[macro] = rnd(macro_depth(macro));
+        linosa_rmp_tb_pkg::fault_bit[macro] = rnd(macro_width(macro));
+        linosa_rmp_tb_pkg::fault_value[macro] = rnd(2);
+        linosa_rmp_tb_pkg::fault_mask = 22'(1) << macro;
+      end
+
+      // checkerboard alone, with the status instruction loaded while it runs
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(3, 64'h0, out);
+      mbist_algorithm = 2'd2;
+      arm_on_update = 1'b1;
+      tap_dr(3, 64'h5, out);
+      tap_instruction(IR_MBIST_STATUS);
+      tck_stretch_ns = real'((3 * trial + trial / 20) % 20);
+      wait (!mbist_armed && !mbist_hold);
+      done_phase = $realtime - tck_rise_ns;
+      done_phases[int'($floor(done_phase))] = 1'b1;
+
+      // rst_n between edges
+      repeat (delay) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      reset_phase = $realtime - tck_rise_ns;
+      reset_phases[int'($floor(reset_phase))] = 1'b1;
+      sb_reset();
+      release_reset(2 + delay % 3);
+
+      tap_read_status(status);
+      linosa_rmp_tb_pkg::fault_mask = '0;
+      if (status !== expected) begin
+        failures++;
+        failed = $sformatf("%s %0d", failed, delay);
+        fail({$sformatf("rst_n %0d cycles after the readies rose with done (done %.2f ns and rst_n %.2f ns after a ",
+                        delay, done_phase, reset_phase),
+              $sformatf("rising tck edge, %s): MBIST_STATUS reads %h, expected %h", target, status, expected)});
+      end
+    end
+    if (failures > 0) begin
+      failed = {", failing delays", failed};
+    end
+    $display("rst_n after done, %s: %0d of %0d delays read a wrong MBIST_STATUS, %s", kind, failures, RESET_DELAYS,
+             $sformatf("done in %0d and rst_n in %0d of the 20 clk cycles of tck%s", done_phases.num(),
+                       reset_phases.num(), failed));
+  endtask
+
+  // No traffic runs between these tests, since an update would copy a bad bit into the table.
+  task automatic reset_after_done();
+    gen_enable = 1'b0;
+    reset_after_done_sweep(1'b1);
+    reset_after_done_sweep(1'b0);
   endtask
 
   // egress ready toggling
