@@ -313,8 +313,9 @@ Traffic rules
 -------------
 
 The home agent must keep ``txn_id`` unique among its live transactions and send exactly one snoop outcome for each
-early read that a response reports, after it has taken that response. It may reuse a ``txn_id`` as soon as the
-outcome is sent. The block then answers busy for that ``txn_id`` until the cancel has been taken on ``erc``. The
+early read that a response reports, after it has taken that response. After a cancel outcome it may reuse the
+``txn_id`` from the cycle in which the outcome is transferred, and after a merge once the merged read's data has
+returned. The block answers busy for a cancelled ``txn_id`` until the cancel has been taken on ``erc``. The
 memory controller matches a cancel to an early read by ``txn_id`` alone. The full rules are in Linosa-RMP interface.
 
 Estimates and limitations

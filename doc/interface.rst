@@ -2,8 +2,8 @@ Linosa-RMP interface
 ====================
 
 This document defines what is seen at the ports and in the configuration registers of ``linosa_rmp``. It is the
-reference for verification. Cycle numbers count rising edges of ``clk``. A transfer happens at a rising edge where
-``valid`` and ``ready`` are both high.
+reference for verification. Cycle numbers count rising edges of ``clk``. A signal is high or valid at an edge when
+that edge samples it so. A transfer happens at a rising edge where ``valid`` and ``ready`` are both high.
 
 Ports
 -----
@@ -92,7 +92,8 @@ Ports
 Every ingress channel (``req``, ``ntc``, ``snp``) takes ``valid`` and ``data`` straight into flops, and its ``ready``
 comes from a flop. Every egress channel (``rsp``, ``erd``, ``erc``) drives ``valid`` and ``data`` from an output
 register. An egress channel holds ``valid`` and ``data`` unchanged while ``ready`` is low, never drops ``valid`` without
-a transfer, and can transfer in every cycle. Each item is transferred exactly once, whatever the pattern of ``ready``.
+a transfer, and can transfer in every cycle, with the one gap on ``erd`` given in `Early reads and cancels`_. Each
+item is transferred exactly once, whatever the pattern of ``ready``.
 
 Addresses
 ---------
@@ -157,7 +158,8 @@ Requests
 ``txn_id`` is the home agent's transaction identifier. It is unique among the home agent's live transactions. A
 ``txn_id`` can be reused as soon as the transaction that held it has ended. For a transaction whose early read was
 cancelled, that is from the cycle in which its cancel outcome is transferred on ``snp``, so a request reusing the
-``txn_id`` may transfer in the same cycle as the outcome. ``source`` is not interpreted.
+``txn_id`` may transfer in the same cycle as the outcome. ``source`` is not interpreted. A configuration request uses
+only ``line[22:0]``.
 
 Responses
 ---------
@@ -208,7 +210,12 @@ order of priority, from:
 ``miss`` is the inverse of that bit. A region that is not in the table therefore predicts a miss for every line, just
 as the clear bits of a newly entered region do, and a lookup after reset or after the region was replaced issues an
 early read. ``hit`` is 1 when the lookup found the region's tag in the table as read, without the notices still in
-flight.
+flight. The update engine writes the table only in port cycles that no lookup takes. At a bank that no lookup reaches,
+the update of a notice is written within 80 cycles of the notice leaving the backlog. At most 15 updates wait ahead of
+it in the 16-entry pending-update buffer, each takes at most three cycles to be read, checked and written, and beside
+each of them at most one newer update of another set, of two cycles, can go first. A lookup accepted after that
+reflects the update in ``hit``. While lookups take every cycle of a bank whose backlog head is not waiting, the write may wait
+without bound, and ``miss`` stays right through forwarding meanwhile.
 
 Notices to one line take effect in the order in which they were accepted. A notice that merges into a region's
 waiting update can take effect ahead of older notices to other regions of the same set, so the way that a new region
@@ -216,16 +223,21 @@ replaces can differ from strict acceptance order. A lookup reads its bank in the
 it leaves the ingress buffer. It therefore never reflects a notice accepted after its response first shows on
 ``rsp``, and it can reflect notices accepted after its own transfer while it waits in the ingress buffer for a
 response slot or for its bank. Once a lookup reflects a notice, every later lookup to that bank reflects it too. A
-notice accepted 1,000 or more cycles before a lookup, with ``ntc_ready`` high throughout that time, is always
-reflected, since a full backlog aimed at one bank drains in about 500 cycles. Between these bounds the order of a
-notice and a lookup to the same line is free.
+notice accepted 1,000 or more cycles before a lookup is accepted, with ``ntc_ready`` high throughout that time, is
+always reflected. The slowest drain is that of a full backlog aimed at one bank that lookups take in every cycle. The
+bank's port is then free only in the cycles in which requests to it are withheld, which happens in every second cycle
+while the backlog head waits for that bank's credit but not in the cycle after each send, so the update engine gets
+about one port cycle in three. An update takes two port cycles, a read and a write, so each notice takes about six
+cycles, and the 128 notices of the backlog and the 16 of the bank's pending-update buffer ahead of a new notice take
+about 890 cycles. Between these bounds the order of a notice and a lookup to the same line is free.
 
 When a fill meets a region that is not in the table, the region replaces a way of its set: the first invalid way,
 otherwise the first way whose not-recently-filled bit is set, otherwise way 0. The new region's bitmap holds only the
 bits of the fills in that update. A fill followed by an eviction of the same line still enters the region, with that
 line's bit clear. An eviction for a region that is not in the table is discarded. The not-recently-filled
 bit of a way is cleared when a fill updates that way, and the bits of all other valid ways of the set are set when
-that would leave no bit set.
+that would leave no bit set. An update counts as a fill, both for entering the table and for that bit, when any of
+its notices was a fill, even if a later eviction of the same line cleared the line's bit.
 
 Early reads and cancels
 -----------------------
@@ -247,7 +259,10 @@ that request.
 An early read is ``erd_data = {class[1:0], txn_id[15:0], line[45:0]}``, where ``class`` is ``CTRL.erd_class`` as it
 was when the request was accepted. Early reads leave in allocation order. Without contention the early read of a
 request transferred at edge *t* is valid from edge *t* + 6, which is the ``early_read_cycles`` figure of 6 against the
-limit of 7. A cancel is ``erc_data = txn_id`` of an early read that has been transferred on ``erd``.
+limit of 7. When ``erd_ready`` rises after it has been low with reads queued, three reads transfer back to back,
+then one cycle passes without a transfer, and from then on one read transfers in every cycle while reads remain
+queued, because a queued read is first read from the payload SRAM. A cancel is ``erc_data = txn_id`` of an early read
+that has been transferred on ``erd``.
 
 Snoop outcomes
 --------------
@@ -277,14 +292,20 @@ registers or its payload read, and *accepted* once it has transferred on ``erd``
 
 An outcome with another ``op``, or one that names a free entry or an entry that already has its outcome, is discarded
 and sets ``STATUS.bad_outcome``. Outcomes are accepted at one per cycle. Cancels leave in the order in which they
-became due.
+became due. A cancel becomes due at the later of two edges: the second edge after its cancel outcome's transfer on
+``snp``, at which the outcome takes effect, and the edge at which its read transfers on ``erd``. Of two cancels that
+become due at the same edge, the one due at its read's transfer leaves first.
 
 Notices
 -------
 
 ``ntc_data`` is ``{kind[1:0], line[45:0]}``, with ``kind`` 2'b01 for a fill and 2'b10 for an eviction. A notice of
 another kind is accepted and discarded, and sets ``STATUS.bad_notice``. Notices are accepted at one per cycle while
-the 128-entry notice backlog has room.
+the 128-entry notice backlog has room. The block takes one request and one notice in every cycle as long as no bank
+whose credit the backlog head waits for is also taken by lookups in every cycle. With addresses spread over the
+banks, it takes 1,000 of each in 1,000 cycles. When the backlog head waits for the credit of a bank that lookups take
+in every cycle, requests to that bank are withheld and fall to about 670 in 1,000 cycles, the backlog fills, and
+notices are then taken only as that bank's updates drain it, about one in six cycles.
 
 Configuration registers
 -----------------------
@@ -331,8 +352,30 @@ returns the value after every older request has taken effect. Unmapped addresses
      - 15'h5250
      - block identifier
 
-``STATUS`` [5:0] and ``CANCELS`` count events that are not ordered with requests, so the order between them and a
-read is free within the cycles in which the event happens.
+``STATUS`` [5:0], ``CANCELS`` and the sticky bits ``bad_outcome`` and ``bad_notice`` follow events that are not
+ordered with requests. A read reads the registers in its cycle 4, three cycles after its own transfer when it does not
+wait in the ingress buffer. An event transferred at edge *e* is therefore reflected by every read transferred at or
+after the edge below. A read transferred earlier reflects it only when it has waited in the ingress buffer long
+enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, transferred at edge *e*
+     - registers
+     - reflected by every read transferred from edge
+   * - early read on ``erd`` or cancel on ``erc``
+     - ``STATUS`` [5:0], ``CANCELS``
+     - *e* − 3
+   * - snoop outcome that frees an entry
+     - ``STATUS`` [5:0]
+     - *e* − 1
+   * - snoop outcome that is discarded
+     - ``STATUS.bad_outcome``
+     - *e*
+   * - notice of another kind, with the backlog not full
+     - ``STATUS.bad_notice``
+     - *e* − 2
 
 Reset
 -----
@@ -369,8 +412,8 @@ Ordering summary
    * - ``erd_ready`` low
      - reads queue in the tracker; lookups go on; a full tracker answers full
    * - no notice credit for a bank
-     - the backlog head waits; requests to that bank are withheld in every second cycle; ``ntc_ready`` falls when the
-       backlog is full
+     - the backlog head waits; requests to that bank are withheld in every second cycle of the wait, about one cycle
+       in three; ``ntc_ready`` falls when the backlog is full
    * - ``rsp_ready`` low
      - responses queue; ``req_ready`` falls when no response slot is free
    * - reset or MBIST start in mid-traffic
@@ -381,8 +424,10 @@ Ordering summary
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, captured as 4'b0001. After test-logic reset the
-instruction is ``IDCODE``.
+The TAP follows IEEE 1149.1 in its controller states, the instruction register's capture value (4'b0001), the
+``IDCODE`` and ``BYPASS`` registers and ``tdo`` changing on the falling edge of ``tck``. The block has no boundary-scan
+register and therefore no ``SAMPLE/PRELOAD`` or ``EXTEST`` instruction, and 4'b0000 selects ``BYPASS``. After
+Test-Logic-Reset the instruction is ``IDCODE``.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@ The design has two levels. ``rmp_bank`` is hardened once and placed four times. 
 Parameters and encodings
 ------------------------
 
-``TRACKER_DEPTH`` is a parameter of ``linosa_rmp`` (32, allowed 24 to 48). ``rmp_bank`` has no parameter that is
+``TRACKER_DEPTH`` is a parameter of ``linosa_rmp`` (35, allowed 24 to 48). ``rmp_bank`` has no parameter that is
 overridden. Widths: line 46 bits, tag 30, set 8, line index 6, ``txn_id`` 16, tracker entry 6.
 
 A tag SRAM word holds four ways of 32 bits, way *w* in bits [32w + 31 : 32w]: bit 31 valid, bit 30
@@ -241,8 +241,10 @@ Router and credits
 ~~~~~~~~~~~~~~~~~~
 
 The router admits the request at the head of the ingress buffer when a response slot is free (for ``LOOKUP`` and
-``CFG_READ``) and its bank is not withheld. A bank is withheld in every second cycle while the backlog head waits for
-that bank's credit, so the update engine gets free port cycles.
+``CFG_READ``) and its bank is not withheld. Requests to a bank are withheld in every second cycle while the backlog
+head waits for that bank's credit, but not in the cycle after each send, so under lookups in every cycle the update
+engine gets about one port cycle in three. An update takes two, so such a bank drains about one notice in six cycles
+(Linosa-RMP interface, section Prediction).
 
 Tracker
 ~~~~~~~

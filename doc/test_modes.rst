@@ -314,11 +314,17 @@ and the collars. The lockup latches and the latches inside the clock gates are n
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 4'b0001. Test-Logic-Reset, reached with
-five ``tck`` cycles of ``tms`` high or with ``trst_n``, selects ``IDCODE`` and clears ``MBIST_CTRL``. Registers
-shift least significant bit first. Note that ``tdo`` is driven low outside Shift-IR and Shift-DR rather than
-released, because the block has no three-state output. ``trst_n`` clears the TAP asynchronously and must be released
-while ``tck`` is held low, so that no TAP register samples in the cycle of the release.
+The TAP follows IEEE 1149.1 in its controller states, its 4-bit instruction register, which captures 4'b0001, the
+``IDCODE`` and ``BYPASS`` registers and ``tdo`` changing on the falling edge of ``tck``. It has no boundary-scan
+register and therefore no ``SAMPLE/PRELOAD`` or ``EXTEST`` instruction, and 4'b0000 selects ``BYPASS``.
+Test-Logic-Reset, reached with five ``tck`` cycles of ``tms`` high or with ``trst_n``, selects ``IDCODE`` and clears
+``MBIST_CTRL``. Registers shift least significant bit first. Note that ``tdo`` is driven low outside Shift-IR and
+Shift-DR rather than released, because the block has no three-state output. ``trst_n`` clears the TAP asynchronously
+and must be released while ``tck`` is held low, so that no TAP register samples in the cycle of the release.
+
+``trst_n`` must be low at power-up, or the TAP must be taken to Test-Logic-Reset with ``tms`` before any other use.
+Without ``trst_n``, ``MBIST_STATUS`` is defined only from the first start. No test starts while ``tck`` is idle,
+because ``start`` changes only at Update-DR.
 
 .. list-table::
    :header-rows: 1
