@@ -25,9 +25,13 @@ ci:
 	cat $(BUILD)/ci-function.log; \
 	test $$flow -eq 0 && test $$checks -eq 0
 
+# the two levels side by side, each in its own folder
 ci-function:
-	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank
+	$(SIGNOFF) run signoff/rmp_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank \
+	  > $(BUILD)/ci-bank.log 2>&1 & bank=$$!; \
+	$(SIGNOFF) run signoff/linosa_rmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top; \
+	top=$$?; wait $$bank; bank=$$?; cat $(BUILD)/ci-bank.log; \
+	test $$top -eq 0 && test $$bank -eq 0
 
 ci-flow:
 	$(MAKE) bank-place
