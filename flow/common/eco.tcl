@@ -298,8 +298,17 @@ if {[info exists ::env(ECO_FLAT_OFFSET)]} {
 }
 
 # The hold and setup repairs add buffers and sizes whose new nets only the global route estimates, and in signoff 6
-# the top's ECO stage ended with 3 pins over the slew limit: slew and load are repaired once more after them.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# the top's ECO stage ended with 3 pins over the slew limit: slew and load are repaired once more after them. Hold
+# buffers can leave a net whose global route misses some of its pins (RSZ-0074), so the incremental route is closed
+# and opened again first, which routes every changed net. Should the repair still stop, the stage goes on and the
+# report says so; sign-off's electrical check judges the slew that is left.
+global_route -end_incremental
+global_route -start_incremental
+if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+  set file [open $report a]
+  puts $file "final slew repair stopped: $message"
+  close $file
+}
 
 # only new and resized cells move in legalization
 set changed {}

@@ -119,10 +119,12 @@ Other targets:
 | `make scan-shift` | the shift simulation of all 16 chains on the final netlists of both levels (Verilator) |
 | `make mbist-joined` | MBIST through the TAP on the joined final netlists, once clean and once with a stuck-at fault in each macro type (Verilator, about 45 minutes) |
 | `make fourstate` | the four-state simulation of the top after reset (Icarus) |
-| `make checks` | flat timing across both levels, cell and macro counts, SLVT share, pin sides and clock figures, and the cells of each level by class (`make check-cells`); every check runs, and the target fails if any failed |
+| `make checks` | flat timing across both levels, the paths from the MBIST controller's active register into its six copies at each level alone (`make check-active-paths`), cell and macro counts, SLVT share, pin sides and clock figures, and the cells of each level by class (`make check-cells`); every check runs, and the target fails if any failed |
 
 The sign-off command does not trace scan chains, time both levels flat, or count cells across levels, so those
-checks are the project's own scripts above. Each was seen failing on a bad input.
+checks are the project's own scripts above. Each was seen failing on a bad input; the flat timing's and
+`check-active-paths`' test of the active register's paths failed on the constraints before commit f667525, which held
+the controller's register itself (no copy or no path found).
 
 ## Tools
 
