@@ -79,8 +79,8 @@ testbench), model or report that covers it.
      - The MBIST status read raced ``rst_n``, which cleared done and the fail bits under a Capture-DR.
      - minor
      - The status is copied into a ``tck``-side register at the synchronized done and cleared only by a new start or
-       ``trst_n``. ``done`` and the collars' fail flags are kept through ``rst_n`` until the next start, so the copy
-       loads them however soon ``rst_n`` follows ``done``.
+       ``trst_n``. While ``trst_n`` is high, ``done`` and the collars' fail flags are kept through ``rst_n`` until the
+       next start, so the copy loads them however soon ``rst_n`` follows ``done``.
      - ``mbist`` run with ``rst_n`` after done; ``reset`` run with ``rst_n`` 0 to 70 cycles after done, with and
        without a stuck-at cell
    * - 12

@@ -89,7 +89,8 @@ and has no phase relation to ``clk``. The constraints use 30 ps of setup and 8 p
 ``rst_n`` asserts asynchronously and may assert at any time. It must stay low for at least two ``clk`` cycles. After
 it rises, ``req_ready``, ``ntc_ready`` and ``snp_ready`` rise at the 261st rising edge of ``clk`` after the one that
 samples ``rst_n`` high (Linosa-RMP interface, section Reset), within the 270 cycles that integration allows.
-``trst_n`` resets only the TAP and can be tied low in functional use. It must be released while ``tck`` is low.
+``trst_n`` resets only the TAP, and while it is low ``rst_n`` also clears the MBIST result. It can be tied low in
+functional use. It must be released while ``tck`` is low.
 Both resets are bounded to 1.0 ns from the pin to their synchronizer or TAP flops, with no hold check. Inside the
 block, the banks' ``rst_n`` and ``bist_rst_n`` are synchronous and active low. They leave registers of the top and are
 timed as data.

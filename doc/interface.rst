@@ -388,7 +388,8 @@ register, the bank's input register, 256 sweep writes and the ready register), s
 integration allows. Outstanding early reads, cancels, notices and responses are discarded. A transfer offered in the first cycle
 in which ``ready`` is high is accepted.
 
-``trst_n`` resets the TAP alone and does not touch functional traffic or a running MBIST test.
+``trst_n`` resets the TAP alone and does not touch functional traffic or a running MBIST test. While it is low,
+``rst_n`` also clears the result of the last MBIST test.
 
 Ordering summary
 ----------------
@@ -458,8 +459,9 @@ start, all queued work is discarded, and the test ends with the tag sweep. ``don
 ``clk`` cycles of the Update-DR, and readies rise with it. A test ends only at ``done`` or at ``rst_n``.
 
 ``MBIST_STATUS`` captures a copy that is loaded when ``done`` rises and cleared by a new start or ``trst_n``. ``fail``
-bit *n* is set when macro *n* returned a wrong word. ``rst_n`` leaves ``done`` and the fail bits of a test that has
-ended as they are, so the copy shows the result whatever ``rst_n`` does after ``done`` has risen.
+bit *n* is set when macro *n* returned a wrong word. While ``trst_n`` is high, ``rst_n`` leaves ``done`` and the fail
+bits of a test that has ended as they are, so the copy shows the result whatever ``rst_n`` does after ``done`` has
+risen.
 
 .. list-table::
    :header-rows: 1

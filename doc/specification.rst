@@ -154,7 +154,8 @@ not.
    * - ``bist_rst_n``
      - in
      - 1
-     - reset of the collars, active low, synchronous; from ``rst_n`` of the top alone
+     - reset of the collars, active low, synchronous; from ``rst_n`` of the top alone, and only while ``trst_n`` is
+       low
    * - ``lkp_valid``, ``lkp_tag``, ``lkp_set``, ``lkp_index``
      - in
      - 1, 30, 8, 6
@@ -364,8 +365,10 @@ bist_clear}`` leaves the controller from a register and reaches every collar thr
 boundary register or a matching one at the top. A collar ignores commands whose address is beyond its macro's depth.
 It drives the macro while ``bist_active`` is high, keeps the expected word of a read for one cycle, compares the read
 data with it and sets its sticky fail bit on a mismatch. ``bist_clear`` clears the fail bits at start. ``rst_n`` ends
-a running test but clears neither ``done`` nor a fail bit, since the TAP loads its copy of them through a ``tck``
-synchronizer up to three ``tck`` edges after ``done`` rises.
+a running test, but while ``trst_n`` is high it clears neither ``done`` nor the collars' fail bits and command
+registers, since the TAP loads its copy of the result through a ``tck`` synchronizer up to three ``tck`` edges after
+``done`` rises. Their reset, ``bist_rst_n``, is the top's synchronized ``rst_n`` held high by ``trst_n`` through the
+two-flop synchronizer ``u_trst_sync``, so with ``trst_n`` low, as at power-up, ``rst_n`` clears them.
 
 Each operation takes one cycle over addresses 0 to 255. March C- (DFT Design: MBIST Algorithm Test, section 2) takes
 10N operations a background, 2,560 cycles, and eight backgrounds take 20,480. The checkerboard adds 4N = 1,024. The

@@ -81,7 +81,7 @@ In functional use the readies rise at the 261st rising edge of ``clk`` after the
      - TAP data out, changes at the falling edge of ``tck``
    * - ``trst_n``
      - in
-     - TAP reset, active low and asynchronous, which touches nothing outside the TAP
+     - TAP reset, active low and asynchronous; outside the TAP it only lets ``rst_n`` clear the MBIST result
 
 The test pins are on the west edge of the block on M4, apart from ``clk`` and ``rst_n``, which are on the south edge
 on M5.
@@ -308,8 +308,9 @@ Flops outside the chains
      - ``rst_n``, asynchronous clear
      - cleared directly from a pin
 
-Every other flop of the top and of the banks is in a chain, including the MBIST controller, its start synchronizer
-and the collars. The lockup latches and the latches inside the clock gates are not scan cells.
+Every other flop of the top and of the banks is in a chain, including the MBIST controller, its start synchronizer,
+the ``trst_n`` synchronizer ``u_trst_sync`` and the collars. The lockup latches and the latches inside the clock gates
+are not scan cells.
 
 Test access port
 ----------------
@@ -363,11 +364,11 @@ because ``start`` changes only at Update-DR.
 The fields of ``MBIST_CTRL`` and ``MBIST_STATUS`` are given in Linosa-RMP interface, section Test access port. The
 identification code has version 1, part number 16'h5250 (the value of the ``ID`` configuration register) and
 manufacturer code 0. The status copy is loaded through a two-flop synchronizer on ``tck`` when ``done`` rises, up to
-three ``tck`` edges later, and is cleared by a new start and by ``trst_n``, never by ``rst_n``. The controller's
-``done`` and the collars' fail flags are not cleared by ``rst_n`` either, only by the next start, so the copy holds the
-result however soon ``rst_n`` follows ``done``. Their value before the first test is undefined and never reaches the
-copy, which loads only on a rise of ``done`` that the TAP sees after ``trst_n``. A ``trst_n`` pulse while a test runs
-is harmless, but a pulse after ``done`` has risen loses the result until the next test.
+three ``tck`` edges later, and is cleared by a new start and by ``trst_n``, never by ``rst_n``. While ``trst_n`` is
+high, ``rst_n`` clears neither the controller's ``done`` nor the collars' fail flags, only the next start does, so the
+copy holds the result however soon ``rst_n`` follows ``done``. With ``trst_n`` low, as at power-up, ``rst_n`` clears
+them (Linosa-RMP specification, section MBIST). A ``trst_n`` pulse while a test runs is harmless, but a pulse after
+``done`` has risen loses the result until the next test.
 
 Memory BIST
 -----------

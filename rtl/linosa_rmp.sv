@@ -38,6 +38,8 @@ module linosa_rmp
   localparam int SNP_KEEP_W = 2 + ENTRY_W;
 
   logic                        rst_sync_n;
+  logic                        tap_released;
+  logic                        result_rst_n;
   logic                        func_hold;
   logic                        port_enable;
   logic                        func_rst_n;
@@ -131,6 +133,19 @@ module linosa_rmp
     .rst_n(rst_n),
     .rst_sync_n(rst_sync_n)
   );
+
+  // The TAP loads its copy of done and the fail flags up to three tck edges after done rises, so while trst_n is high
+  // rst_n leaves them and the collars' command registers alone. With trst_n low, as at power-up, rst_n clears them.
+  rmp_sync #(
+    .WIDTH(1)
+  ) u_trst_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(trst_n),
+    .q(tap_released)
+  );
+
+  assign result_rst_n = rst_sync_n | tap_released;
 
   // Readies and egress valids fall with rst_n itself. The test hold reaches them through the register that resets
   // the logic behind them, which keeps the controller off the port paths.
@@ -309,7 +324,7 @@ module linosa_rmp
 
   rmp_regfile_payload u_payload (
     .clk(clk),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .wen(pay_wen),
     .waddr(pay_waddr),
     .wdata(pay_wdata),
@@ -352,7 +367,7 @@ module linosa_rmp
 
   rmp_regfile_backlog u_backlog_memory (
     .clk(clk),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .wen(backlog_wen),
     .waddr(backlog_waddr),
     .wdata(backlog_wdata),
@@ -374,7 +389,7 @@ module linosa_rmp
   rmp_bank u_bank0 (
     .clk(clk),
     .rst_n(func_rst_n),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .lkp_valid(lkp_valid[0]),
     .lkp_tag(lkp_tag),
     .lkp_set(lkp_set),
@@ -407,7 +422,7 @@ module linosa_rmp
   rmp_bank u_bank1 (
     .clk(clk),
     .rst_n(func_rst_n),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .lkp_valid(lkp_valid[1]),
     .lkp_tag(lkp_tag),
     .lkp_set(lkp_set),
@@ -440,7 +455,7 @@ module linosa_rmp
   rmp_bank u_bank2 (
     .clk(clk),
     .rst_n(func_rst_n),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .lkp_valid(lkp_valid[2]),
     .lkp_tag(lkp_tag),
     .lkp_set(lkp_set),
@@ -473,7 +488,7 @@ module linosa_rmp
   rmp_bank u_bank3 (
     .clk(clk),
     .rst_n(func_rst_n),
-    .bist_rst_n(rst_sync_n),
+    .bist_rst_n(result_rst_n),
     .lkp_valid(lkp_valid[3]),
     .lkp_tag(lkp_tag),
     .lkp_set(lkp_set),
@@ -523,6 +538,7 @@ module linosa_rmp
   rmp_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .result_rst_n(result_rst_n),
     .start_tck(mbist_start),
     .algorithm_tck(mbist_algorithm),
     .func_hold(func_hold),

@@ -74,10 +74,10 @@ module rmp_collar_tp #(
   end
 
   // sticky fail
-  // rst_n leaves the flag as it is, because the TAP loads its copy up to three tck edges after done rises. The
-  // start of the next test clears it, and its value before the first test never reaches the copy.
   always_ff @(posedge clk) begin
-    if (bist_clear) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear) begin
       fail <= 1'b0;
     end else if (compare_q && mem_rdata != expected_q) begin
       fail <= 1'b1;

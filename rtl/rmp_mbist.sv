@@ -3,6 +3,7 @@ module rmp_mbist
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic result_rst_n,
   input  logic start_tck,
   input  logic [1:0] algorithm_tck,
   output logic func_hold,
@@ -146,12 +147,11 @@ module rmp_mbist
     end
   end
 
-  // test result
-  // done is kept through rst_n, because the TAP loads its copy of done and the fail flags up to three tck edges after
-  // done rises. Only a new start clears it. Before the first test its value never reaches the copy, which loads on a
-  // rise of done that the TAP sees after trst_n.
+  // test result, kept through rst_n while the TAP is out of reset
   always_ff @(posedge clk) begin
-    if (rst_n && test_start) begin
+    if (!result_rst_n) begin
+      done <= 1'b0;
+    end else if (rst_n && test_start) begin
       done <= 1'b0;
     end else if (rst_n && test_end) begin
       done <= 1'b1;

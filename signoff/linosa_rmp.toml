@@ -66,6 +66,12 @@ from = ["rst_n"]
 reason = "rst_n asserts asynchronously and is released through the reset synchronizer u_reset_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_trst_sync.stage"]
+reason = "trst_n reaches the clk domain through the two-stage synchronizer u_trst_sync, whose output keeps the MBIST results through rst_n while the TAP is out of reset"
+
+[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously, as IEEE 1149.1 defines it, and is released while tck is idle (test-mode description, TAP)"
