@@ -1,6 +1,19 @@
 Linosa-RMP releases
 ===================
 
+Since release 1.2
+-----------------
+
+Main holds two mends of release 1.2 that are not yet released, because their layout is not yet signed off
+(runs/2026-12-23-signoff-10.rst):
+
+- While ``trst_n`` is high, ``rst_n`` no longer clears the MBIST ``done`` flag or the collars' fail flags, so
+  ``MBIST_STATUS`` shows the result however soon ``rst_n`` follows ``done``. With ``trst_n`` low, as at power-up,
+  ``rst_n`` clears them. In release 1.2 an ``rst_n`` within about three ``tck`` cycles of ``done`` lost the result or
+  read a failing macro as passing.
+- The paths from the MBIST controller's active register into its six copies are timed at 1.0 GHz in the ``func`` and
+  ``mbist`` modes of both levels and in the flat timing. In release 1.2 only the shift mode timed them.
+
 Release 1.2
 -----------
 

@@ -479,23 +479,27 @@ included. No exception covers a clock-gate enable, a macro or partition pin or a
      - as above
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]``
      - 80, 76, 54
-     - 89 asynchronous reset pins (the two flops of ``u_reset_sync`` and 87 flops of ``u_tap``)
+     - 90 pins: the asynchronous resets of the two flops of ``u_reset_sync`` and of 87 flops of ``u_tap``, and the
+       data pin of the first flop of ``u_trst_sync``
      - Both resets assert asynchronously and are bounded to one ``clk`` period. ``rst_n`` is released through a
        synchronizer. ``trst_n`` reaches the TAP's flops directly and is released while ``tck`` is held low
        (Linosa-RMP test modes, section Test access port).
 
-The top has 15 exceptions over its three modes, which cover 141 endpoints in each mode and 423 in all. Sign-off
+The top has 15 exceptions over its three modes, which cover 142 endpoints in each mode and 426 in all. Sign-off
 counts the ``set_case_analysis`` commands among its exceptions as well, 10 at the top and 8 in the bank. At the top
 they hold ``scan_en``, ``scan_mode`` and, in ``func`` and ``mbist``, the payload and backlog collars' copies of the
 MBIST active register (``u_payload/active_q``, ``u_backlog_memory/active_q``). In the bank they hold ``scan_en``,
 ``scan_mode`` and, in ``func`` and ``mbist``, the boundary register ``command_active`` that captures ``bist_active``.
 No constant is set on the controller's register or on the bank's ``bist_active`` pin, so the paths into the copies
-are timed in every mode. Sign-off's figures are therefore 25 exceptions and 423 excepted endpoints at the top, and
-8 and 0 in the bank.
+are timed in every mode. Sign-off's figures are therefore 25 exceptions and 426 excepted endpoints at the top, and
+8 and 0 in the bank, as its early runs on the synthesized netlists of commit 361c81a counted them
+(runs/2026-12-23-signoff-10.rst).
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The
-script stops with an error when an exception line cannot be parsed.
+script stops with an error when an exception line cannot be parsed. The data pin of ``u_trst_sync``, added since, is
+counted from the early runs of commit 361c81a, whose total rose by one endpoint in each mode; the script has not been
+run on a layout of that commit.
 
 Size
 ----

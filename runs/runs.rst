@@ -329,6 +329,29 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.5 x 265.1
      - 2026-12-22-signoff-9.rst
+   * - signoff-10 (bank)
+     - ``rmp_bank``
+     - detailed routing from a clean checkout of 8b797a2; the ECO stage stopped in its last slew repair (RSZ-0074),
+       then went on after 19212ef; stopped before sign-off, as 361c81a replaced its RTL; timing is the ECO stage's
+       reading of its input
+     - +60.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-23-signoff-10.rst
+   * - signoff-11 (bank)
+     - ``rmp_bank``
+     - from a clean checkout of 361c81a: routed (no violation), in the ECO stage at hand-in; timing is the ECO
+       stage's reading of its input
+     - +63.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-23-signoff-10.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
 databases of signoff 9) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of

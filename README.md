@@ -10,6 +10,21 @@ partition `rmp_bank`, hardened once and placed four times, and the top `linosa_r
 
 ![linosa_rmp after routing: the four banks, the tracker in the east band, router and queues in the centre channel](runs/linosa_rmp-routed.png)
 
+**Main is not signed off.** After release 1.2 it mends two MBIST faults of that release, so its RTL and constraints
+differ from the release's:
+
+- An `rst_n` soon after `done` lost the MBIST result or read a failing macro as passing. While `trst_n` is high,
+  `rst_n` now leaves `done` and the collars' fail flags to the next start; with `trst_n` low, as at power-up, it
+  clears them (commit 361c81a). The bench's `reset` run asserts `rst_n` 0 to 70 cycles after `done`, with and without
+  a stuck-at cell: 142 trials, of which 57 failed on release 1.2's RTL and none fail now.
+- The MBIST controller's active register reaches six copies in one cycle, and those paths were timed in no at-speed
+  mode. The `func` and `mbist` constraints now hold the copies instead of the register (commit f667525), and the flat
+  timing and `make check-active-paths` fail when such a path is not timed.
+
+The bench, coverage, mutants and the four-state simulation pass on this RTL at both levels. Its layout and sign-off,
+signoff 11 (runs/2026-12-23-signoff-10.rst), had not finished when this README was written: at 11:40 the bank was in its ECO stage and the top's flow had not started. The table
+below is therefore still release 1.2's, whose RTL has both faults.
+
 **Version 1.2** (doc/release.rst). Both levels are signed off and every project script passes: one `make signoff`
 from a clean checkout of commit 6c16b97 gave `SIGNOFF PASS rmp_bank` and `SIGNOFF PASS linosa_rmp`, and flat timing,
 the design counts, the cells by class, the chain trace, the scan shift, the joined MBIST and the four-state
@@ -48,7 +63,20 @@ Thin margins and known weaknesses, from signoff 9:
 - The worst data slew at the top is 309.1 ps against 320 ps.
 - The top's port-register skew at SS is 24.9 ps against a bar of 50 ps (43.4 ps in release 1.1).
 
-The RTL is frozen at commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst).
+Release 1.2's RTL is that of commit 6d556f9 (runs/2026-12-21-rtl-freeze.rst). Main changes it only in the MBIST
+controller, the collars' reset and the `trst_n` synchronizer (commits d06548e and 361c81a); the bank's RTL is release
+1.2's again.
+
+Weaknesses of main that no run has yet measured:
+
+- Two mutants of the sign-off draw survive, each found by reasoning to change nothing that a test can see, though
+  sign-off's proof left them undecided: 91 at the top inverts bit 0 of the constant in `element >= 3'd1` of
+  `u_mbist.pair`, and element 0 of March C- only writes, so `op_last` is 1 either way; 92 in the bank holds
+  `u_engine.init_done` at 1 in `port_free`, and while the tag sweep runs the pending-update buffer is empty, so the
+  engine has nothing to read or write.
+- The ECO stage's last slew and load repair can stop on a net whose global route misses pins (RSZ-0074, in the bank
+  of signoff 10). The stage then goes on and says so in its report, and sign-off's electrical check judges the slew
+  that is left.
 
 ## Targets and measured results
 
