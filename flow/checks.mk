@@ -2,7 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks
 
 # final databases of the flow, and the netlists and parasitics that sign-off extracts from them
-CHECK_TOP_DB ?= $(CHECKS_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco/6_final.odb
+CHECK_TOP_DB ?= $(CHECKS_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco2/6_final.odb
 CHECK_BANK_DB ?= $(CHECKS_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.odb
 CHECK_BANK_VIEWS ?= $(CHECKS_ROOT)/build/flow/rmp_bank/views
 CHECK_TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/linosa_rmp

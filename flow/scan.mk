@@ -1,6 +1,6 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_BANK_RESULTS = $(SCAN_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco
-SCAN_TOP_RESULTS = $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco
+SCAN_TOP_RESULTS = $(SCAN_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco2
 SCAN_OPENROAD_PYTHON = openroad -python -exit -no_splash -threads 4
 
 # chains are checked on the placed databases unless told otherwise

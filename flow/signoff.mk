@@ -1,7 +1,7 @@
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF = $(SIGNOFF_ROOT)/build/handoff
 HANDOFF_BANK_RESULTS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco
-HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco
+HANDOFF_TOP_RESULTS = $(SIGNOFF_ROOT)/build/flow/linosa_rmp/results/asap7/linosa_rmp/eco2
 HANDOFF_BANK_VIEWS = $(SIGNOFF_ROOT)/build/flow/rmp_bank/views
 
 .PHONY: handoff signoff signoff-bank signoff-top signoff-scripts signoff-sims

@@ -5,6 +5,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/linosa_rmp/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/linosa_rmp/eco
+# the second closure round's results are the top's final layout
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/linosa_rmp/eco2
+TOP_FINAL_REPORTS = $(TOP_WORK)/reports/asap7/linosa_rmp/eco2
 BANK_VIEWS ?= $(TOP_ROOT)/build/flow/rmp_bank/views
 
 # DFFHQx4 has no scan twin; the platform resets DONT_USE_CELLS unless it comes from the command line
@@ -60,7 +63,7 @@ top-final: top-route
 # design than the stage counts them from the bank's view step (the gap between the view and the netlist that the
 # README lists).
 top-eco: top-final
-	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_FINAL_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/top/clock_trim.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	$(TOP_FLOW_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -75,13 +78,33 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco do-gds
 
+# A second closure round (flow/common/eco_round.tcl) repairs the slew and hold that the first round's route left and
+# routes only the nets that it changes. In signoff 11 the first round's route of its changed nets stopped on a pin
+# without an access point (DRT-1231), the level was routed again from its guides, and sign-off then read hold at FF
+# -1.74 ps on ntc_data[12] and 4 pins over the slew limit (u_router/_319_/A at 436.6 ps), against +0.0 ps and 4
+# estimated at the round's end.
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco_round.tcl \
+  $(TOP_ROOT)/flow/common/eco.tcl
+	mkdir -p $(TOP_FINAL_RESULTS) $(TOP_FINAL_REPORTS)
+	$(TOP_FLOW_ROUTE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_round.tcl RUN_LOG_NAME_STEM=eco2 \
+	  ECO_INPUT=$(TOP_ECO_RESULTS)/6_final.odb ECO_SDC=$(TOP_ROOT)/flow/constraints/linosa_rmp_func.sdc \
+	  ECO_PROCS=$(TOP_ROOT)/flow/common/eco.tcl ECO_FIRST_DRC=$(TOP_ECO_REPORTS)/eco_route_drc.rpt \
+	  ECO_RESULTS=$(TOP_FINAL_RESULTS) ECO_REPORTS=$(TOP_FINAL_REPORTS) \
+	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15
+	cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL_RESULTS)/scan_chains.txt
+	cat $(TOP_FINAL_REPORTS)/eco.rpt
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
+	$(TOP_FLOW_ROUTE) FLOW_VARIANT=eco2 do-gds
+
 # the top's own LEF and Liberty views for the chip, one corner a session
 TOP_VIEWS = $(TOP_WORK)/views
 top-views: $(TOP_VIEWS)/linosa_rmp_slow.lib $(TOP_VIEWS)/linosa_rmp_fast.lib $(TOP_VIEWS)/linosa_rmp_typical.lib
-$(TOP_VIEWS)/linosa_rmp_%.lib: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl
+$(TOP_VIEWS)/linosa_rmp_%.lib: $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl
 	mkdir -p $(TOP_VIEWS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/views.tcl CORNERS=$* TOP_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb \
-	  TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$*
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/views.tcl CORNERS=$* TOP_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$*
 
 # setup and hold in each mode at both corners
 top-timing:

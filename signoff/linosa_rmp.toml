@@ -8,8 +8,8 @@ bank_views = "build/flow/rmp_bank/views"
 
 [files]
 synth = "build/flow/linosa_rmp/results/asap7/linosa_rmp/base/1_2_yosys.v"
-odb = "build/flow/linosa_rmp/results/asap7/linosa_rmp/eco/6_final.odb"
-gds = "build/flow/linosa_rmp/results/asap7/linosa_rmp/eco/6_final.gds"
+odb = "build/flow/linosa_rmp/results/asap7/linosa_rmp/eco2/6_final.odb"
+gds = "build/flow/linosa_rmp/results/asap7/linosa_rmp/eco2/6_final.gds"
 
 # no input leads the MBIST controller out of its six encoded states
 [[coverage.exclude]]
