@@ -51,8 +51,13 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW_ROUTE) route
 
+# The final report and the GDS as file targets, as the bank's: ORFS's finish target merges the GDS again on every
+# call (its check-klayout is phony), which made a resumed make redo the ECO stages after it.
 top-final: top-route
-	$(TOP_FLOW_ROUTE) finish
+	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/build/flow/rmp_bank/results/asap7/rmp_bank/eco/6_final.gds
+	$(TOP_FLOW_ROUTE) do-finish
+	$(TOP_FLOW_ROUTE) do-gds
 
 # The closure ECO on the routed top, as the bank's: repair against the top's extraction, the changed nets routed
 # again, then the final report, netlist, extraction and GDS of the ECO database. Slew is repaired to 5% under the
