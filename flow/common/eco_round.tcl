@@ -147,7 +147,7 @@ if {[llength $changed] > 0 || [llength $touched] > 0} {
     incr attempts
     file delete -force $drc_report
     set route_log $::env(ECO_REPORTS)/eco_route_$attempts.log
-    if {![catch {tee -file $route_log {detailed_route {*}$route_args}} message]} {
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
       break
     }
     set text [read [set file [open $route_log]]]
@@ -156,7 +156,11 @@ if {[llength $changed] > 0 || [llength $touched] > 0} {
       round_note $report "route stopped after $attempts attempts: $message"
       utl::error FLW 192 "the route of the changed nets stopped: $message"
     }
+    # the router names the pin as the database does, brackets escaped; the unescaped name is tried next
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if {$iterm eq "NULL"} {
       utl::error FLW 193 "the router named pin $pin_name, which the database does not hold"
     }
