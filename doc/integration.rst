@@ -30,8 +30,8 @@ clock and no port constraint. The slow, typical and fast corners are 0.63 V at 1
    * - layout
      - ``<level>.gds``
      - all
-     - the closure ECO stage on the routed level (``make bank-eco`` for the bank, ``make top-eco`` for the top, whose
-       GDS merges the bank's)
+     - the closure ECO stage on the routed level (``make bank-eco`` for the bank, flow/common/eco.tcl; ``make top-eco``
+       for the top, which adds a second round, flow/common/eco_round.tcl, and whose GDS merges the bank's)
    * - netlist
      - ``<level>.v``
      - all

@@ -1,18 +1,109 @@
 Linosa-RMP releases
 ===================
 
-Since release 1.2
------------------
+Release 1.3
+-----------
 
-Main holds two mends of release 1.2 that are not yet released, because their layout is not yet signed off
-(runs/2026-12-23-signoff-10.rst):
+Release 1.3 is the design as built in signoff 11 (runs/2026-12-23-signoff-10.rst): a fresh clone of commit 361c81a,
+whose ``make signoff`` was resumed at commits 5a6ef31 to 61a87db after they added a second closure round to the top's
+ECO stage. make kept the bank and the top's stages before that round, which those commits do not change, and the
+dates of the top's base GDS were once set back (touch, outside make) so that make kept the first round, as the record explains. One
+uninterrupted ``make signoff`` from a clean checkout of 61a87db or later has not been run. The commits after 61a87db
+change only records and documents. The release is named by these commits; the repository holds no tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result in signoff 11
+     - open items
+   * - ``rmp_bank``
+     - ``SIGNOFF PASS rmp_bank``: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - none of the sign-off checks
+   * - ``linosa_rmp``
+     - ``SIGNOFF PASS linosa_rmp``: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     - none of the sign-off checks
+   * - project's own scripts (flat timing, active-register paths, cell and macro counts, cells by class, chain
+       trace, shift, joined MBIST, four-state)
+     - all passed inside ``make signoff``: flat timing setup +6.69 ps and hold +4.08 ps; 107,553 cells
+     - none
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - While ``trst_n`` is high, ``rst_n`` no longer clears the MBIST ``done`` flag or the collars' fail flags, so
   ``MBIST_STATUS`` shows the result however soon ``rst_n`` follows ``done``. With ``trst_n`` low, as at power-up,
   ``rst_n`` clears them. In release 1.2 an ``rst_n`` within about three ``tck`` cycles of ``done`` lost the result or
-  read a failing macro as passing.
+  read a failing macro as passing. ``trst_n`` reaches the ``clk`` domain through the new synchronizer
+  ``u_trst_sync``.
 - The paths from the MBIST controller's active register into its six copies are timed at 1.0 GHz in the ``func`` and
-  ``mbist`` modes of both levels and in the flat timing. In release 1.2 only the shift mode timed them.
+  ``mbist`` modes of both levels and in the flat timing (worst flat +375.8 ps setup, +143.4 ps hold). In release 1.2
+  only the shift mode timed them. ``make check-active-paths`` reports them at each level alone.
+- The top's ECO stage has a second round that repairs slew and hold once more and routes only the nets that it
+  changes (flow/common/eco_round.tcl). The first round's last slew repair goes on, with a line in its report, when it
+  stops on RSZ-0074.
+
+Against release 1.2 and its targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - target of release 1.2
+   * - placed cells, all levels
+     - 107,574
+     - 107,553
+     - at most 108,000: met
+   * - hold buffers, all levels / top
+     - 1,937 / 605
+     - 1,924 / 592
+     - at most 2,500 / 1,000: met
+   * - registers' clock latency spread at SS, top / bank
+     - 99.0 / 63.9 ps
+     - 96.6 / 63.9 ps
+     - at most 80 / 50 ps: missed
+   * - setup at SS / hold at FF, bank
+     - +63.6 / +7.8 ps
+     - +63.4 / +7.9 ps
+     - within 2 ps of release 1.1: met
+   * - setup at SS / hold at FF, top
+     - +13.64 / +4.10 ps
+     - +14.94 / +1.55 ps
+     - within 2 ps of release 1.1 (+15.33 / +3.26): met
+   * - flat timing setup / hold
+     - +5.53 / +4.63 ps
+     - +6.69 / +4.08 ps
+     - within 2 ps of release 1.1 (+9.69 / +5.80): setup missed, hold met
+   * - port-register skew at SS, bank / top
+     - 11.2 / 24.9 ps
+     - 11.2 / 23.3 ps
+     - met
+   * - data slew at SS, bank / top
+     - 284.4 / 309.1 ps
+     - 284.4 / 299.3 ps
+     - within 2 ps of release 1.1 (273.4 / 311.7): bank missed, top met
+   * - static drop VDD, bank / top
+     - 0.2206% / 1.858%
+     - 0.2206% / 1.845%
+     - no worse than release 1.1 (0.2204% / 1.865%): bank missed by 0.0002 points, top met
+   * - workload power at TT, bank / top with the banks
+     - 28.39 / 144.21 mW
+     - 28.39 / 144.49 mW
+     - no worse than release 1.1 (28.44 / 144.81): met
+
+Weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's hold at FF is +1.55 ps, below release 1.1's +3.26 ps.
+- The first round of the top's ECO stage routes the whole level again when the route of its changed nets stops, as
+  in signoff 11; the second round then repairs behind it.
+- Flat timing setup is +6.69 ps, on a path from a bank's output into the tracker; the gap of about 7 ps between the
+  bank's timing view and its netlist on such paths is still not explained.
+- The top's registers' clock latency spreads over 96.6 ps at SS, and the bank's over 63.9 ps.
+- The sign-off command times the top with the banks as Liberty views. Timing across the partition boundary with the
+  banks' own netlists and extractions is the project's flat script alone.
 
 Release 1.2
 -----------
@@ -200,7 +291,7 @@ Contents
 
    * - item
      - where
-   * - RTL of both levels, frozen at 6d556f9
+   * - RTL of both levels: release 1.2's (frozen at 6d556f9) with the MBIST mends of 361c81a
      - rtl/ (runs/2026-12-21-rtl-freeze.rst)
    * - specification, interface, integration notes, test modes, design review, model notes
      - doc/

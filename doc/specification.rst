@@ -620,6 +620,8 @@ Release 1.2 sets each level's margin from the measured error of the placement es
 signoff 5 at 99% of the endpoints of each kind: 6 ps in the bank and 8 ps at the top (runs/2026-12-22-repair-trials.rst,
 section Hold estimate error by kind of endpoint). The nets into the banks, where the estimate read up to 36 ps high,
 are left to the ECO stages, which repair hold against the extraction, the bank's to 8 ps and the top's to 5 ps. The
+top's ECO stage has a second round (flow/common/eco_round.tcl), which repairs slew and hold once more against the
+extraction of the first round's route, to the same margins, and routes only the nets that it changes. The
 top's scan-hop buffers fell from 2,850 to 241 and the bank's from 171 to 66. At the bank boundary the minimum input
 budgets are now 10 ps (section Timing budgets), where release 1.1 had 0 ps against boundary registers clocked 21 to
 24 ps after the registers' mean, which needed 45 to 55 ps of delay at each input; the boundary's buffers fell from 403

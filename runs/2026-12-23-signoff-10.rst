@@ -5,7 +5,7 @@ Two faults of release 1.2 were mended in the RTL and the constraints. An ``rst_n
 result or read a failing macro as passing, and the paths from the MBIST controller's active register into its six
 copies were timed in no at-speed mode. Both mends change the design, so both levels are laid out again from the
 mended RTL rather than by an ECO. This record covers the first attempt (signoff 10), which was stopped, and the
-second (signoff 11), which had not finished when this record was written.
+second (signoff 11), which signed off both levels after a second closure round was added to the top's ECO stage.
 
 The mends
 ---------
@@ -25,7 +25,7 @@ in each of the 20 ``clk`` cycles of a ``tck`` period. With release 1.2's RTL the
     rst_n after done, no stuck-at cell: 9 of 71 delays read a wrong MBIST_STATUS, done in 20 and rst_n in 20 of the 20 clk cycles of tck, failing delays 0 1 4 5 6 7 8 13 14
 
 The first mend (d06548e) took the reset off ``done`` and the fail flags, leaving them to the next start. The bench
-passed, but the four-state simulation, run by hand on that RTL before the layout had got far, failed, because the
+passed, but the four-state simulation, run on its own on that RTL before the layout had got far, failed, because the
 banks' ``bist_fail`` outputs were then unknown after reset::
 
     XCHECK FAIL cycle 22: unknown output of u_bank0: lkp_result_valid 0 lkp_hit 0 lkp_cached 0 ntc_credit 00 init_done 0 bist_fail xxxxx
@@ -90,18 +90,134 @@ sign-off.
 Signoff 11
 ----------
 
-``make signoff`` was started at 09:19 in a fresh clone of commit 361c81a, with the lock beside it. Every later commit
-of this session changes only records and documents. A CI dry run of 361c81a ran beside it from 09:27.
+``make signoff`` was started at 09:19 in a fresh clone of commit 361c81a, with the lock beside it, at the thread counts
+that the makefiles pin. A CI dry run of 361c81a ran
+beside it from 09:27.
 
-What follows was read at hand-in, when the run was still going:
+The bank
+~~~~~~~~
 
-- The bank's flow reached detailed routing at 09:40, which ended at 10:56 with no violation (10,073 after the first
-  pass), and its final report at about 11:00. Its base netlist is release 1.2's bank RTL synthesized again.
-- The bank's ECO stage read setup +63.3 ps at SS and hold +3.8 ps at FF on the extraction, with 9 slew violations at
-  its input, and at 11:40 was routing its changed nets again (407, 160 and 143 violations after its first three
-  passes).
-- No level had reached its views or sign-off, and the top's flow had not started.
+The bank's flow reached detailed routing at 09:40, which ended at 10:56 with no violation (10,073 after the first
+pass). Its base netlist is release 1.2's bank RTL synthesized again. Its ECO stage (11:00 to 11:47) read setup
++63.3 ps at SS, hold +3.8 ps at FF and 9 slew violations on its input's extraction, changed 28 cells and the pins of
+56 nets, routed those nets with no violation at the end, and read setup +63.4 ps, hold +7.7 ps at FF and no slew
+violation on its output. The views followed at 11:48.
 
-Not yet run on this RTL, and therefore not claimed: either level's layout and sign-off, the flat timing and the
-active-path slacks on extracted parasitics, the gate-level, joined MBIST and scan shift simulations, the cell counts
-and the power.
+Sign-off of the bank, run twice on the same layout (at about 12:40 and again at about 15:50, when ``make signoff``
+was resumed)::
+
+    SIGNOFF PASS rmp_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +63.4 ps at SS and hold +7.9 ps at FF (+21.3 ps at SS) in every mode, 20,271 placed cells as in release 1.2,
+port-register skew 11.2 ps, clock slew 35.7 ps, static drop 0.221%, 28.39 mW, 8 exceptions and no excepted endpoint.
+
+The top, first closure round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow started at 11:48 and was in detailed routing when the previous session stopped at about 12:19, which
+ended the run. In this session ``make signoff`` was started again at 12:39 in the same clone; make kept every stage
+that had ended and ran the top's detailed routing again, 12:40 to 13:21 (2,227 s on twelve threads, no violation,
+246,775 um). Its global route had no overflow, and its repair stopped at -3.8 ps against its 15-ps setup margin.
+
+The top's ECO stage (flow/common/eco.tcl, 13:27 to 14:46) read setup +2.7 ps at SS, hold -10.5 ps at SS and -7.3 ps
+at FF and 13 slew violations on its input's extraction. It trimmed the clock groups, inserted 12 slew buffers and 46
+hold buffers and resized one cell. The route of its changed nets then stopped::
+
+    [ERROR DRT-1231] Pin u_tracker/u_erd/slot_data\[1\]\[11\]$_DFFE_PP_/SI does not have access point
+    ECO: the route of the changed nets stopped: DRT-1231
+
+As written, the stage then cleared every signal wire and routed the whole level again from its guides. That route
+ended with 71 violations after 64 iterations (69 metal spacing, one cut spacing, one short), nearly all between clock
+nets, which carry a double-spacing rule, and the supply rails at M1 and M2 pins. It also moved the wires that the
+repairs had been judged on: the stage's own extraction of its output read setup +5.9 ps, hold +0.0 ps at FF and 4
+slew violations.
+
+Sign-off of that top (about 14:47 to 15:20)::
+
+    SIGNOFF FAIL linosa_rmp (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack: hold -1.74 ps at FF in all three modes, from the input ``ntc_data[12]`` to
+  ``u_ntc_ingress/head_data[12]``; setup +5.9 ps at SS.
+- electrical: 4 pins over the 320-ps slew limit in every mode and corner, the worst ``u_router/_319_/A`` at 436.6 ps
+  at SS, an INVx3 fed by a BUFx4f through 128 um of wire; the other two in the router are the same kind, and
+  ``u_tap/_538_/A2`` is fed from 129 um away.
+- drc passed (3 of 3) and routing passed (6 of 6), with the note that nets with a non-default rule were held to the
+  LEF's spacing and not to the rule's; sign-off counted no router violation, so the 71 markers above are of the
+  double-spacing rule and not of the deck.
+
+The top, second closure round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 5a6ef31 adds a second round to the top's ECO stage (flow/common/eco_round.tcl): it reads the first round's
+procedures from flow/common/eco.tcl, repairs slew and hold once more against a new extraction, routes only the nets
+that it changed, clears the nets of a cell whose pin the router finds without an access point and routes again, and
+fails rather than route the whole level or end with more router violations than the first round left. Its results
+are the top's final layout for the views, hand-off, checks, scan and sign-off. Two further commits followed:
+89ed21e's top-final target, because ORFS's finish target merges the GDS again on every call (its check-klayout
+prerequisite is phony), and 61a87db's fix of the round's route call, whose first trial stopped on Tcl quoting before
+it routed.
+
+How the run was resumed, since it is not one uninterrupted ``make signoff``:
+
+- The clone was fast-forwarded to each of these commits and ``make signoff`` started again. None of them changes an
+  input of a stage that make kept: the bank's flow, its ECO stage and the top's flow up to the first round are those
+  of 361c81a.
+- At the first restart, ORFS's finish target merged the top's base GDS again from the same inputs, which made the
+  first round start over. It was stopped within a minute, before it wrote a database; the dates of the base GDS and
+  its merged copy were set back with touch, outside make, to 13:26, when they had first been written, so that make kept the first
+  round; and the first round's report, which the restarted stage had emptied, was restored from the run's log.
+  The next commit makes the top's final GDS a file target, as the bank's already was.
+
+The second round ran from 15:50 to about 16:40 on twelve threads. On the first round's layout it read setup +5.9 ps
+at SS, hold +0.0 ps at FF and 4 slew violations. It split the two worst router nets with a BUFx6f each (placed at
+y = 128.4 um, on the nearest edge of the bank that the midpoint fell in), inserted 4 slew buffers and 21 hold
+buffers (``ntc_data[12]`` the worst endpoint, -0.034 ps on its own extraction) and resized one cell for setup, then
+routed its 56 changed nets in one attempt, with no pin without an access point. That route also cleared the first
+round's 71 markers: 584 violations after its first pass, none at the end. Its extraction of its output read setup
++14.9 ps at SS, hold +5.9 ps at SS and +3.3 ps at FF, and no slew violation.
+
+The rest of ``make signoff`` then ran to its end with every step passing (16:40 to 17:36):
+
+- ``SIGNOFF PASS linosa_rmp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``, and
+  ``SIGNOFF PASS rmp_bank`` as above. The top: setup +14.94 ps at SS and hold +1.55 ps at FF (+7.26 ps at SS) in
+  func and mbist, shift setup +304.7 ps; worst data slew 299.3 ps at SS on ``u_router/_359_/A``; clock slew 30.5 ps
+  at TT; port-register skew 23.3 ps at SS (28.9 ps at FF); static drop 1.845% on VDD and 1.804% on VSS; 144.49 mW at
+  TT with the banks (leakage 0.29 mW at the top alone); 25 exceptions and 426 excepted endpoints; die 81,280.8 um2;
+  no router violation; the DRC deck clean on 168 of 837 windows (the bank's on 36 of 156); LVS traced clean.
+- Flat timing passed: setup +6.69 ps at SS (func and mbist, ``u_bank2/u_lookup.result_cached`` to
+  ``u_tracker/sent_select[28]``), hold +5.03 ps at FF in func and mbist and +4.08 ps in shift; across the partition
+  boundary +6.69 ps setup and +37.22 ps hold.
+- The design counts passed: 107,553 placed cells (bank 20,271 four times, top 26,469), 22 macros, SLVT 10.9%; the
+  registers' clock latency spread at SS is 96.6 ps at the top and 63.9 ps in the bank. The cells by class passed:
+  1,924 hold buffers, 592 of them at the top.
+- The chain trace (16 chains of 1,190 and 1,191 flops), the scan shift (16 of 16 chains), the joined MBIST (5 of 5
+  runs, 21,870 cycles each, each stuck-at cell read back as its own fail bit) and the four-state simulation passed.
+
+The paths from the MBIST active register into its copies, as ``make check-active-paths`` reported them on each
+level's sign-off netlist and extraction (slack in ps; func reads the same)::
+
+    level      mode   corner check     slack  path
+    linosa_rmp mbist  slow  setup    412.06  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_payload/active_q$_SDFF_PN0_/D
+    linosa_rmp mbist  slow  hold     386.28  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_payload/active_q$_SDFF_PN0_/D
+    linosa_rmp mbist  slow  setup    375.75  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_backlog_memory/active_q$_SDFF_PN0_/D
+    linosa_rmp mbist  slow  hold     421.87  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_backlog_memory/active_q$_SDFF_PN0_/D
+    linosa_rmp mbist  slow  setup    521.49  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_bank2/bist_active
+    linosa_rmp mbist  fast  hold     145.54  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_bank3/bist_active
+    rmp_bank   mbist  slow  setup    219.75  bist_active -> command_active$_SDFF_PN0_/D
+    rmp_bank   mbist  fast  hold      12.99  bist_active -> command_active$_SDFF_PN0_/D
+
+(the worst of each kind; all 48 top rows and 8 bank rows are in build/checks/active_paths/active_paths.txt of the
+run). The flat timing times the whole path into each bank's copy::
+
+    mbist  slow  setup    375.76  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_backlog_memory/active_q$_SDFF_PN0_/D
+    mbist  slow  setup    483.53  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_bank2/command_active$_SDFF_PN0_/D
+    mbist  fast  hold     143.42  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_bank3/command_active$_SDFF_PN0_/D
+    mbist  fast  hold     231.34  u_mbist/bist_active$_SDFFE_PN0P_/QN -> u_payload/active_q$_SDFF_PN0_/D
+
+All six copies are reached in one cycle with at least 375 ps of setup and 143 ps of hold flat, in both at-speed
+modes.
+
+Not run, and therefore not claimed: one uninterrupted ``make signoff`` from a clean checkout of commit 61a87db or
+later (about five hours on this machine). The run above is a fresh clone whose stages before the second round were
+built by the same scripts at 361c81a and kept by make; the one step outside make is the date reset of the top's base GDS
+described above.

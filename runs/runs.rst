@@ -343,17 +343,39 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 2026-12-23-signoff-10.rst
    * - signoff-11 (bank)
      - ``rmp_bank``
-     - from a clean checkout of 361c81a: routed (no violation), in the ECO stage at hand-in; timing is the ECO
-       stage's reading of its input
-     - +63.3
+     - from a fresh clone of 361c81a, resumed in a second session: routed (no violation), ECO stage, views,
+       ``SIGNOFF PASS rmp_bank``
+     - +63.4
      - 0
-     - +3.8
+     - +7.9
      - 0
      - 0
      - 124.85 x 114.48
      - 2026-12-23-signoff-10.rst
+   * - signoff-11 (top, first round)
+     - ``linosa_rmp``
+     - routed (no violation); the ECO stage's route stopped on DRT-1231 and routed the whole level again (71 router
+       markers); ``SIGNOFF FAIL linosa_rmp`` on slack and electrical
+     - +5.9
+     - 0
+     - -1.74
+     - 0
+     - 71
+     - 306.56 x 265.14
+     - 2026-12-23-signoff-10.rst
+   * - signoff-11 (top, second round)
+     - ``linosa_rmp``
+     - second closure round (5a6ef31 to 61a87db): slew and hold repaired, 56 changed nets routed, no violation;
+       ``SIGNOFF PASS linosa_rmp``, every project script passed; release 1.3
+     - +14.94
+     - 0
+     - +1.55
+     - 0
+     - 0
+     - 306.56 x 265.14
+     - 2026-12-23-signoff-10.rst
 
-The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the ECO
-databases of signoff 9) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
-signoff 9 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
+databases of signoff 11) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
+signoff 11 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.
