@@ -48,7 +48,10 @@ Thin margins and known weaknesses, from signoff 11:
 - The top's ECO stage needed its second round in signoff 11: its first round's route of the changed nets stopped on a
   pin without an access point (DRT-1231), and the first round then routes the whole level again from its guides,
   which left 71 router markers and moved the wires that its repairs had been judged on. The second round routes only
-  its own changed nets and fails rather than route the whole level; the first round's fallback is unchanged.
+  its own changed nets and fails rather than route the whole level; the first round's fallback is unchanged. The
+  second round reads the first round's procedures from flow/common/eco.tcl but repeats seven runs of its top-level
+  steps (the net and cell records, the slew splits, the legalization of changed cells), which were left in both
+  files so that flow/common/eco.tcl stayed as signoff 11 ran it.
 - After routing the top's registers sit ahead of the banks' in the flat design. Flat timing counts the top's input
   budgets from the mean of both levels; the top's ECO stage repairs setup against both.
 - A path from a bank's output times about 7 ps worse in the flat run than against the bank's timing view; the cause
