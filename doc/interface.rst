@@ -293,19 +293,21 @@ registers or its payload read, and *accepted* once it has transferred on ``erd``
 An outcome with another ``op``, or one that names a free entry or an entry that already has its outcome, is discarded
 and sets ``STATUS.bad_outcome``. Outcomes are accepted at one per cycle. Cancels leave in the order in which they
 became due. A cancel becomes due at the later of two edges: the second edge after its cancel outcome's transfer on
-``snp``, at which the outcome takes effect, and the edge at which its read transfers on ``erd``. Of two cancels that
-become due at the same edge, the one due at its read's transfer leaves first.
+``snp``, at which the outcome takes effect, and the edge after the one at which its read transfers on ``erd``. Of two
+cancels that become due at the same edge, the one due at its read's transfer leaves first.
 
 Notices
 -------
 
 ``ntc_data`` is ``{kind[1:0], line[45:0]}``, with ``kind`` 2'b01 for a fill and 2'b10 for an eviction. A notice of
 another kind is accepted and discarded, and sets ``STATUS.bad_notice``. Notices are accepted at one per cycle while
-the 128-entry notice backlog has room. The block takes one request and one notice in every cycle as long as no bank
-whose credit the backlog head waits for is also taken by lookups in every cycle. With addresses spread over the
-banks, it takes 1,000 of each in 1,000 cycles. When the backlog head waits for the credit of a bank that lookups take
-in every cycle, requests to that bank are withheld and fall to about 670 in 1,000 cycles, the backlog fills, and
-notices are then taken only as that bank's updates drain it, about one in six cycles.
+the 128-entry notice backlog has room. Each update reads and writes the bank's single-port SRAMs, so a bank
+completes at most one update in two cycles, and about one in six cycles while lookups take every cycle of it. The
+block therefore takes one request and one notice in every cycle while the notices are spread over the banks: with
+addresses spread over the banks, it takes 1,000 of each in 1,000 cycles. Notices aimed at one bank are taken at that
+bank's rate once the backlog is full. When the backlog head waits for the credit of a bank that lookups take in every
+cycle, requests to that bank are withheld and fall to about 670 in 1,000 cycles, the backlog fills, and notices are
+then taken only as that bank's updates drain it, about one in six cycles.
 
 Configuration registers
 -----------------------
@@ -366,7 +368,7 @@ enough.
      - reflected by every read transferred from edge
    * - early read on ``erd`` or cancel on ``erc``
      - ``STATUS`` [5:0], ``CANCELS``
-     - *e* − 3
+     - *e* − 2
    * - snoop outcome that frees an entry
      - ``STATUS`` [5:0]
      - *e* − 1
