@@ -394,8 +394,9 @@ Modes
      - functional paths and ports
    * - ``mbist``
      - 1.0 ns
-     - ``scan_en`` = 0, ``scan_mode`` = 0, collars' copies of the MBIST active register at 1
-     - controller, collars and SRAM paths
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - controller, collars and SRAM paths, with the paths from the collars' copies of the MBIST active register to
+       the macro pins, and the functional paths
    * - ``shift``
      - 10 ns
      - ``scan_en`` = 1, ``scan_mode`` = 1
@@ -461,24 +462,24 @@ included. No exception covers a clock-gate enable, a macro or partition pin or a
      - endpoints
      - reason
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]``
-     - 73, 69, 47
+     - 73, 64, 47
      - 23 register data pins (``u_tap/status_copy[22:1]`` and the first flop of ``u_tap/u_done_sync``)
      - The clocks are asynchronous and every crossing passes a synchronizer or is qualified by a synchronized flag,
        so the crossing is bounded to 1 ns with no hold check.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]``
-     - 74, 70, 48
+     - 74, 65, 48
      - 3 register data pins (``u_mbist/algorithm[1:0]`` and the first flop of ``u_mbist/u_start_sync``)
      - as above
    * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]``
-     - 75, 71, 49
+     - 75, 66, 49
      - 23 register data pins, as for the first line
      - as above
    * - ``set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]``
-     - 76, 72, 50
+     - 76, 67, 50
      - 3 register data pins, as for the second line
      - as above
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]``
-     - 80, 76, 54
+     - 80, 71, 54
      - 90 pins: the asynchronous resets of the two flops of ``u_reset_sync`` and of 87 flops of ``u_tap``, and the
        data pin of the first flop of ``u_trst_sync``
      - Both resets assert asynchronously and are bounded to one ``clk`` period. ``rst_n`` is released through a
@@ -486,14 +487,16 @@ included. No exception covers a clock-gate enable, a macro or partition pin or a
        (Linosa-RMP test modes, section Test access port).
 
 The top has 15 exceptions over its three modes, which cover 142 endpoints in each mode and 426 in all. Sign-off
-counts the ``set_case_analysis`` commands among its exceptions as well, 10 at the top and 8 in the bank. At the top
-they hold ``scan_en``, ``scan_mode`` and, in ``func`` and ``mbist``, the payload and backlog collars' copies of the
-MBIST active register (``u_payload/active_q``, ``u_backlog_memory/active_q``). In the bank they hold ``scan_en``,
-``scan_mode`` and, in ``func`` and ``mbist``, the boundary register ``command_active`` that captures ``bist_active``.
-No constant is set on the controller's register or on the bank's ``bist_active`` pin, so the paths into the copies
-are timed in every mode. Sign-off's figures are therefore 25 exceptions and 426 excepted endpoints at the top, and
-8 and 0 in the bank, as its early runs on the synthesized netlists of commit 361c81a counted them
-(runs/2026-12-23-signoff-10.rst).
+counts the ``set_case_analysis`` commands among its exceptions as well, 8 at the top and 7 in the bank. At the top
+they hold ``scan_en`` and ``scan_mode`` in every mode and, in ``func`` alone, the payload and backlog collars' copies
+of the MBIST active register (``u_payload/active_q``, ``u_backlog_memory/active_q``). In the bank they hold
+``scan_en`` and ``scan_mode`` in every mode and, in ``func`` alone, the boundary register ``command_active`` that
+captures ``bist_active``. A copy changes only when a test starts or ends, so in functional use it stays at 0 and the
+collars pass the functional ports through; the constant in ``func`` has that reason. In ``mbist`` no constant is set
+on the controller's register, the bank's ``bist_active`` pin or any copy: a copy rises at the same edge as the first
+write of a test, so the paths from each copy through its collars' selects to the macros' enables, addresses and write
+data are timed at 1.0 GHz there, and the paths into the copies are timed in ``func`` and ``mbist``. Sign-off's
+figures are therefore 23 exceptions and 426 excepted endpoints at the top, and 7 and 0 in the bank.
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The

@@ -283,10 +283,10 @@ Capture
 
 With ``scan_en`` low, each ``clk`` pulse loads every scan flop from its functional input. No cell reads
 ``scan_mode``, so a capture sees the functional logic unchanged, and its paths are timed at 1.0 GHz by the ``func``
-and ``mbist`` modes. These hold the collars' copies of the MBIST active register at 0 and at 1 (``active_q`` in the
-payload and backlog register files, ``command_active`` in each bank), so the paths from the controller's register into
-the copies are timed at speed in both. ``rst_n`` stays high and ``trst_n`` low
-throughout. The project writes no capture patterns. ATPG works from the final netlists and the chain lists.
+and ``mbist`` modes. ``func`` holds the collars' copies of the MBIST active register at 0 (``active_q`` in the
+payload and backlog register files, ``command_active`` in each bank); ``mbist`` holds none of them, so it times the
+paths from each copy through its collars to the macro pins as well as the functional paths. The paths from the
+controller's register into the copies are timed at speed in both. ``rst_n`` stays high and ``trst_n`` low throughout. The project writes no capture patterns. ATPG works from the final netlists and the chain lists.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~

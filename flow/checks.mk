@@ -29,7 +29,8 @@ check-flat-timing:
 	  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) BANK_PARASITICS=$(CHECK_BANK_PARASITICS) \
 	  sta -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl
 
-# the MBIST active register into the copies that the collars read, at each level in the at-speed modes
+# the MBIST active register into the copies that the collars read, at each level in the at-speed modes, and in mbist
+# each copy to the pins of the macros behind its collars
 check-active-paths:
 	ACTIVE_REPORTS=$(CHECKS_OUT)/active_paths TOP_NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) \
 	  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) BANK_PARASITICS=$(CHECK_BANK_PARASITICS) BANK_VIEWS=$(CHECK_BANK_VIEWS) \

@@ -40,7 +40,8 @@ if {![info exists ::env(ACTIVE_LEVEL)]} {
   set table [format "%-10s %-6s %-5s %-5s %9s  %s\n" level mode corner check slack path]
   append table [join $rows "\n"] "\n"
   append table "\nslack in ps, from the MBIST controller's active register (at the bank, its bist_active pin) to each\n"
-  append table "copy that the collars read\n"
+  append table "copy that the collars read, and in mbist from each copy to the pins of each macro behind its collars\n"
+  append table "(the worst path over the macro's pins, and how many of the pins that the copy reaches are timed)\n"
   set file [open $reports/active_paths.txt w]
   puts -nonewline $file $table
   close $file
@@ -117,6 +118,27 @@ if {[llength $from] != 1 || [llength $targets] != $expected} {
   fail "[llength $from] start points and [llength $targets] copies found, 1 and $expected expected"
 }
 
+# each copy of the level and the macros behind its collars: the payload and backlog register files at the top, the
+# tag and four bitmap SRAMs in the bank
+if {$level eq "linosa_rmp"} {
+  set copies {}
+  foreach {collar count} {u_payload 1 u_backlog_memory 1} {
+    set copy [get_cells $collar/active_q*]
+    set macros [get_cells -filter "ref_name =~ fakeregfile_*" $collar/*]
+    if {[llength $copy] != 1 || [llength $macros] != $count} {
+      fail "[llength $copy] copies and [llength $macros] macros found in $collar, 1 and $count expected"
+    }
+    lappend copies $copy [lmap macro $macros { get_full_name $macro }]
+  }
+} else {
+  set copy [get_cells -of_objects $targets]
+  set macros [get_cells -filter "ref_name =~ fakeram_*" *]
+  if {[llength $macros] != 5} {
+    fail "[llength $macros] macros found, 5 expected"
+  }
+  set copies [list $copy [lmap macro $macros { get_full_name $macro }]]
+}
+
 set rows {}
 set missing 0
 set report $reports/${level}_${mode}_$corner.rpt
@@ -142,10 +164,23 @@ foreach target $targets {
       -digits 2 >> $report
   }
 }
+# In the mbist mode each copy steers its macros' pins from the cycle after it rises, so every pin that it reaches must
+# be timed. In func the copies hold still and the constraints hold them constant.
+if {$mode eq "mbist"} {
+  source [file join [file dirname $script] copy_paths.tcl]
+  foreach {copy macros} $copies {
+    lassign [copy_paths $copy $macros $report [format "%-10s %-6s %-5s" $level $mode $corner]] copy_rows copy_failed
+    lappend rows {*}$copy_rows
+    if {$copy_failed} {
+      set missing 1
+    }
+  }
+}
+
 set file [open $reports/${level}_${mode}_$corner.row w]
 puts $file [join $rows "\n"]
 close $file
 puts [join $rows "\n"]
 if {$missing} {
-  fail "a path from the active register to a copy is not timed or misses its slack"
+  fail "a path from the active register to a copy, or from a copy to a macro pin, is not timed or misses its slack"
 }

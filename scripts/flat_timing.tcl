@@ -56,7 +56,9 @@ if {![info exists ::env(FLAT_MODE)]} {
       close $file
     }
   }
-  append table "\npaths from the MBIST active register to its copies\n" [join $active "\n"] "\n"
+  append table "\npaths from the MBIST active register to its copies and, in mbist, from each copy to the pins of the\n"
+  append table "macros behind its collars (the worst path over a macro's pins, and how many of the pins reached are timed)\n"
+  append table [join $active "\n"] "\n"
   append table "\nslack and TNS in ps; in, out: paths through the partitions' inputs or outputs; bank: paths that start\n"
   append table "and end inside the partitions\n"
   set file [open $reports/flat_timing.txt w]
@@ -170,16 +172,19 @@ set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Each bank's constraints hold its boundary copy of bist_active in the at-speed modes, 0 in func and 1 in mbist, and
-# the flat timing holds every copy the same way. The copies have only an inverted output (QN) after mapping.
-if {$mode in {func mbist}} {
-  foreach bank $banks {
-    set copy [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $bank]/bist_active] -endpoints_only -flat]]
-    if {[llength $copy] != 1} {
-      fail "[llength $copy] registers behind [get_full_name $bank]/bist_active, 1 expected"
-    }
+# Each bank's func constraints hold its boundary copy of bist_active at 0, and the flat timing holds every bank's
+# copy the same way. The copies have only an inverted output (QN) after mapping. In mbist the copies are free, as
+# the top's own copies are in its mbist constraints.
+set bank_copies {}
+foreach bank $banks {
+  set copy [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $bank]/bist_active] -endpoints_only -flat]]
+  if {[llength $copy] != 1} {
+    fail "[llength $copy] registers behind [get_full_name $bank]/bist_active, 1 expected"
+  }
+  lappend bank_copies $copy
+  if {$mode eq "func"} {
     set output [get_pins -of_objects $copy -filter "direction == output"]
-    set_case_analysis [expr {($mode eq "mbist") != ([get_property $output lib_pin_name] eq "QN")}] $output
+    set_case_analysis [expr {[get_property $output lib_pin_name] eq "QN"}] $output
   }
 }
 # the constraints set loads on the ports, which are timed right only once the parasitics are read again
@@ -230,9 +235,7 @@ foreach side {max min} {
 set active_rows {}
 if {$mode in {func mbist}} {
   set active [get_cells u_mbist/bist_active*]
-  set copies [concat [get_cells {u_payload/active_q* u_backlog_memory/active_q*}] \
-    [lmap bank $banks { get_cells -of_objects [get_fanout -from [get_pins [get_full_name $bank]/bist_active] \
-      -endpoints_only -flat] }]]
+  set copies [concat [get_cells {u_payload/active_q* u_backlog_memory/active_q*}] $bank_copies]
   if {[llength $active] != 1 || [llength $copies] != 6} {
     fail "[llength $active] active registers and [llength $copies] copies found, 1 and 6 expected"
   }
@@ -254,6 +257,30 @@ if {$mode in {func mbist}} {
     }
   }
 }
+# In mbist each copy steers the pins of the macros behind its collars from the cycle after it rises: the payload and
+# backlog register files at the top, the tag and four bitmap SRAMs in each bank. Every pin that a copy reaches must be
+# timed.
+if {$mode eq "mbist"} {
+  source [file join [file dirname $script] copy_paths.tcl]
+  set steered {}
+  foreach collar {u_payload u_backlog_memory} {
+    lappend steered [get_cells $collar/active_q*] [get_cells -filter "ref_name =~ fakeregfile_*" $collar/*] 1
+  }
+  foreach bank $banks copy $bank_copies {
+    lappend steered $copy [get_cells -filter "ref_name =~ fakeram_*" [get_full_name $bank]/*] 5
+  }
+  foreach {copy macros count} $steered {
+    if {[llength $copy] != 1 || [llength $macros] != $count} {
+      fail "[llength $copy] copies and [llength $macros] macros found, 1 and $count expected"
+    }
+    lassign [copy_paths $copy [lmap macro $macros { get_full_name $macro }] $report \
+      [format "%-6s %-5s" $mode $corner]] copy_rows copy_failed
+    lappend active_rows {*}$copy_rows
+    if {$copy_failed} {
+      set copy_missing 1
+    }
+  }
+}
 set file [open $reports/${mode}_$corner.active w]
 puts -nonewline $file [join $active_rows "\n"]
 close $file
@@ -270,4 +297,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 }
 if {[info exists active_missing]} {
   fail "a path from the MBIST active register to a copy is not timed"
+}
+if {[info exists copy_missing]} {
+  fail "a pin that a copy of the MBIST active register steers is not timed or misses its slack"
 }

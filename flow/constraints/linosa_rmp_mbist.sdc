@@ -11,14 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
 set_case_analysis 0 [get_ports scan_en]
 # scan is off while the memories are tested
 set_case_analysis 0 [get_ports scan_mode]
-# The collars own the memories in this mode, so the payload collar's copy of the MBIST active register is held
-# high. The constant goes on the copy, not on the controller's register, so that the path into the copy is timed at
-# speed. The copy has only an inverted output (QN) after mapping, which is then held low.
-set payload_active [get_pins -of_objects [get_cells u_payload/active_q*] -filter "direction == output"]
-set_case_analysis [expr {[get_property $payload_active lib_pin_name] ne "QN"}] $payload_active
-# the backlog collar's copy, held as the payload's
-set backlog_active [get_pins -of_objects [get_cells u_backlog_memory/active_q*] -filter "direction == output"]
-set_case_analysis [expr {[get_property $backlog_active lib_pin_name] ne "QN"}] $backlog_active
+# No constant is set on the MBIST active register or on the collars' copies of it. A copy rises at the same edge as
+# the first write of a test, so the paths from it through the collars' selects to the register files' pins are
+# timed at speed here, beside the functional paths into the register files.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -20,11 +20,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-# The controller holds bist_active high for a whole test, so the collars own the macro ports. The constant goes on
-# the boundary register that captures the pin (QN output), not on the pin, so that the path from the pin into the
-# register is timed at speed.
-set bist_active_reg [get_cells -of_objects [get_fanout -from [get_ports bist_active] -endpoints_only -flat]]
-set_case_analysis 0 [get_pins -of_objects $bist_active_reg -filter "direction == output"]
+# No constant is set on bist_active or on the boundary register that captures it. The register rises at the same
+# edge as the first write of a test, so the paths from it into the register and from it through the collars'
+# selects to the SRAM pins are timed at speed here, beside the functional paths into the SRAMs.
 
 # ports
 set data_inputs [get_ports -filter "direction == input" {*rst_n lkp_* ntc_* bist_* scan_in*}]
