@@ -487,15 +487,39 @@ included. No exception covers a clock-gate enable, a macro or partition pin or a
        (Linosa-RMP test modes, section Test access port).
 
 The top has 15 exceptions over its three modes, which cover 142 endpoints in each mode and 426 in all. Sign-off
-counts the ``set_case_analysis`` commands among its exceptions as well, 8 at the top and 7 in the bank. At the top
-they hold ``scan_en`` and ``scan_mode`` in every mode and, in ``func`` alone, the payload and backlog collars' copies
-of the MBIST active register (``u_payload/active_q``, ``u_backlog_memory/active_q``). In the bank they hold
-``scan_en`` and ``scan_mode`` in every mode and, in ``func`` alone, the boundary register ``command_active`` that
-captures ``bist_active``. A copy changes only when a test starts or ends, so in functional use it stays at 0 and the
-collars pass the functional ports through; the constant in ``func`` has that reason. In ``mbist`` no constant is set
-on the controller's register, the bank's ``bist_active`` pin or any copy: a copy rises at the same edge as the first
-write of a test, so the paths from each copy through its collars' selects to the macros' enables, addresses and write
-data are timed at 1.0 GHz there, and the paths into the copies are timed in ``func`` and ``mbist``. Sign-off's
+counts the ``set_case_analysis`` commands among its exceptions as well, 8 at the top and 7 in the bank, with no
+excepted endpoints. The next table gives each constant, its lines in the ``func``, ``mbist`` and ``shift`` SDC of its
+level (a dash where the mode has none) and its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - level, lines
+     - reason
+   * - ``scan_en`` = 0 in ``func`` and ``mbist``, 1 in ``shift``
+     - top 14, 11, 11; bank 23, 20, 20
+     - The tester holds ``scan_en`` still within a mode and changes it only while ``clk`` is stopped (Linosa-RMP
+       integration, section Port timing), so it is not timed as a transition.
+   * - ``scan_mode`` = 0 in ``func`` and ``mbist``, 1 in ``shift``
+     - top 16, 13, 13; bank 24, 21, 21
+     - as for ``scan_en``
+   * - payload collar's copy of the MBIST active register (``u_payload/active_q``) at 0, in ``func``
+     - top 21, –, –
+     - The copy changes only when a test starts or ends, so in functional use it stays at 0 and the collar passes the
+       functional ports through. The path into the copy stays timed.
+   * - backlog collar's copy (``u_backlog_memory/active_q``) at 0, in ``func``
+     - top 24, –, –
+     - as for the payload collar's copy
+   * - bank's boundary register ``command_active``, which captures ``bist_active``, at 0, in ``func``
+     - bank 30, –, –
+     - as for the payload collar's copy; the path from the ``bist_active`` pin into the register stays timed
+
+The constants on the copies are written on the register's output as mapped, which is an inverted output (QN), so
+the SDC sets the value that holds the copy at 0. In ``mbist`` no constant is set on the controller's register, the
+bank's ``bist_active`` pin or any copy: a copy rises at the same edge as the first write of a test, so the paths from
+each copy through its collars' selects to the macros' enables, addresses and write data are timed at 1.0 GHz there,
+beside the functional paths into the macros. The paths into the copies are timed in ``func`` and ``mbist``. Sign-off's
 figures are therefore 23 exceptions and 426 excepted endpoints at the top, and 7 and 0 in the bank.
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
