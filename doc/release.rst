@@ -1,10 +1,54 @@
 Linosa-RMP releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 is the design as built by one ``make signoff`` from a clean checkout of commit 41f6fae, uninterrupted,
+with the lock beside it, in the run recorded in runs/2026-12-23-signoff-12.rst (signoff 12). The commits after it
+change only records and documents. The release is named by these commits; the repository holds no tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result in signoff 12
+     - open items
+   * - ``rmp_bank``
+     - ``SIGNOFF PASS rmp_bank``: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     - none of the sign-off checks
+   * - ``linosa_rmp``
+     - ``SIGNOFF PASS linosa_rmp``: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     - none of the sign-off checks
+   * - project's own scripts (flat timing, active-register and copy paths, cell and macro counts, cells by class,
+       chain trace, shift, joined MBIST, four-state)
+     - all passed inside ``make signoff``: flat timing setup +6.69 ps and hold +4.08 ps; 107,553 cells
+     - none
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ``mbist`` constraints of both levels set no constant on the collars' copies of the MBIST active register, so
+  the paths from each copy through its collars' selects to the macros' enables, addresses and write data are timed
+  at 1.0 GHz in ``mbist`` at each level and in the flat timing. In release 1.3 only the shift mode timed them. The
+  ``func`` constraints still hold the copies at 0, for the reason that the specification's exception table gives.
+  Sign-off counts 23 exceptions at the top and 7 in the bank (25 and 8).
+- ``make check-active-paths`` and the flat timing report these paths for each copy and macro and fail when a reached
+  pin is not timed or a slack is negative. In signoff 12 every reached pin is timed, the worst with +205.19 ps of
+  setup at SS and +86.02 ps of hold at FF.
+- The layout, the RTL and every sign-off figure other than the exception and timed-endpoint counts are release 1.3's:
+  the flow already timed every mode at once, and the stage reports and routed pictures of signoff 12 match those of
+  signoff 11.
+
+Weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.3, below, all still stand; the first ECO round's whole-level route ran again in signoff 12.
+
 Release 1.3
 -----------
 
-Release 1.3 is the design as built in signoff 11 (runs/2026-12-23-signoff-10.rst): a fresh clone of commit 361c81a,
+Release 1.3 was the design as built in signoff 11 (runs/2026-12-23-signoff-10.rst): a fresh clone of commit 361c81a,
 whose ``make signoff`` was resumed at commits 5a6ef31 to 61a87db after they added a second closure round to the top's
 ECO stage. make kept the bank and the top's stages before that round, which those commits do not change, and the
 dates of the top's base GDS were once set back (touch, outside make) so that make kept the first round, as the record explains. One

@@ -520,7 +520,8 @@ the SDC sets the value that holds the copy at 0. In ``mbist`` no constant is set
 bank's ``bist_active`` pin or any copy: a copy rises at the same edge as the first write of a test, so the paths from
 each copy through its collars' selects to the macros' enables, addresses and write data are timed at 1.0 GHz there,
 beside the functional paths into the macros. The paths into the copies are timed in ``func`` and ``mbist``. Sign-off's
-figures are therefore 23 exceptions and 426 excepted endpoints at the top, and 7 and 0 in the bank.
+figures are therefore 23 exceptions and 426 excepted endpoints at the top, and 7 and 0 in the bank, as signoff 12
+counted them (runs/2026-12-23-signoff-12.rst).
 
 The figures come from the final databases of the signoff 2 layout (runs/2026-12-21-signoff-2.rst), for the bank the
 one before its ECO. ``scripts/exception_endpoints.tcl`` read them at the slow corner in every mode of both levels. The

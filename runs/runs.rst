@@ -374,8 +374,32 @@ Overflow and DRC count are those of global and detailed routing. From the first 
      - 0
      - 306.56 x 265.14
      - 2026-12-23-signoff-10.rst
+   * - signoff-12 (bank)
+     - ``rmp_bank``
+     - one ``make signoff`` from a clean checkout of 41f6fae, uninterrupted: routed (no violation), ECO stage, views,
+       ``SIGNOFF PASS rmp_bank``
+     - +63.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 124.85 x 114.48
+     - 2026-12-23-signoff-12.rst
+   * - signoff-12 (top)
+     - ``linosa_rmp``
+     - the same run: routed (no violation); the first ECO round's route stopped on DRT-1231 and routed the whole level
+       again (71 router markers); the second round routed its 56 changed nets clean; ``SIGNOFF PASS linosa_rmp``,
+       every project script passed; release 1.4
+     - +14.94
+     - 0
+     - +1.55
+     - 0
+     - 0
+     - 306.56 x 265.14
+     - 2026-12-23-signoff-12.rst
 
 The layout pictures (``rmp_bank-placed.png``, ``linosa_rmp-placed.png``, and the ``-routed`` ones of the final
-databases of signoff 11) are drawn by scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of
-signoff 11 recorded (``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
+databases of signoff 11, which signoff 12's final databases draw byte for byte the same) are drawn by
+scripts/layout_picture.py. signoff.csv holds the figures that the sign-off runs of signoff 12 recorded
+(``signoff run --record``). The first synthesis and the choice of ``TRACKER_DEPTH`` are in 2026-12-20-cell-count.rst,
 the function checks in 2026-12-20-bench.rst, and the bank-level mutant draw in 2026-12-21-bench-bank-draw.rst.
