@@ -117,7 +117,17 @@ worst path over the macro's pins, and how many of the pins that the copy reaches
 The flat timing (build/checks/flat_timing/flat_timing.txt) reports the same rows for all six copies and 22 macros
 (88 rows); the two top copies read as above, and the worst over the banks is +205.19 ps setup at SS
 (``u_bank0/command_active`` to ``u_bank0/u_bitmap0.u_sram``) and +86.02 ps hold at FF (``u_bank0`` to
-``u_bitmap2.u_sram``). Every pin that a copy reaches is timed in both checks and both corners: 434 in each bank, 78
+``u_bitmap2.u_sram``). An excerpt::
+
+    mbist  slow  setup    283.77  u_payload/active_q$_SDFF_PN0_ -> u_payload/u_macro (78 of 78 pins timed)
+    mbist  slow  hold     201.09  u_backlog_memory/active_q$_SDFF_PN0_ -> u_backlog_memory/u_macro (80 of 80 pins timed)
+    mbist  slow  setup    205.19  u_bank0/command_active$_SDFF_PN0_ -> u_bank0/u_bitmap0.u_sram (74 of 74 pins timed)
+    mbist  slow  setup    281.32  u_bank0/command_active$_SDFF_PN0_ -> u_bank0/u_tag.u_sram (138 of 138 pins timed)
+    mbist  fast  hold      87.73  u_backlog_memory/active_q$_SDFF_PN0_ -> u_backlog_memory/u_macro (80 of 80 pins timed)
+    mbist  fast  hold      94.07  u_bank0/command_active$_SDFF_PN0_ -> u_bank0/u_bitmap0.u_sram (74 of 74 pins timed)
+    mbist  fast  hold      87.16  u_bank0/command_active$_SDFF_PN0_ -> u_bank0/u_tag.u_sram (138 of 138 pins timed)
+
+Every pin that a copy reaches is timed in both checks and both corners: 434 in each bank, 78
 and 80 at the top.
 
 The paths from the controller's register into the copies read as in signoff 11: flat at least +375.76 ps setup and
