@@ -302,12 +302,11 @@ Notices
 ``ntc_data`` is ``{kind[1:0], line[45:0]}``, with ``kind`` 2'b01 for a fill and 2'b10 for an eviction. A notice of
 another kind is accepted and discarded, and sets ``STATUS.bad_notice``. Notices are accepted at one per cycle while
 the 128-entry notice backlog has room. Each update reads and writes the bank's single-port SRAMs, so a bank
-completes at most one update in two cycles, and about one in six cycles while lookups take every cycle of it. The
-block therefore takes one request and one notice in every cycle while the notices are spread over the banks: with
-addresses spread over the banks, it takes 1,000 of each in 1,000 cycles. Notices aimed at one bank are taken at that
-bank's rate once the backlog is full. When the backlog head waits for the credit of a bank that lookups take in every
-cycle, requests to that bank are withheld and fall to about 670 in 1,000 cycles, the backlog fills, and notices are
-then taken only as that bank's updates drain it, about one in six cycles.
+completes at most one update in two cycles, and about one in six cycles while lookups take every cycle of it.
+Notices aimed at one bank are taken at that bank's rate once the backlog is full. The block takes one request and one
+notice in every cycle while lookups and notices are both spread over the banks: 1,000 of each in 1,000 cycles. With a
+lookup in every cycle, and every lookup and every notice aimed at one bank, requests fall to about 670 in 1,000 cycles
+and notices to about one in six cycles. Other mixes of addresses are taken at rates between these.
 
 Configuration registers
 -----------------------
